@@ -22,7 +22,7 @@ ECO_REVISION_SETTINGS := $(ECO_PIN_LAYERS) $(SOUTH_WEST_WIDTH) $(PORT_BUDGET) $(
 
 # The ECO runs again when the base's routed database, the script, the pin
 # order or a setting that it reads changes.
-ECO_INPUTS := $(BUILD_DIR)/final.odb eco/xce_eco.tcl $(ECO_PIN_ORDER) flow/common.tcl flow/stage_timing.tcl \
+ECO_INPUTS := $(BUILD_DIR)/final.odb eco/xce_eco.tcl flow/held_route.tcl $(ECO_PIN_ORDER) flow/common.tcl flow/stage_timing.tcl \
               scripts/extraction.tcl $(SDC_FILES)
 
 $(ECO_BUILD_DIR)/final.key: $(ECO_INPUTS) FORCE

@@ -5,6 +5,7 @@
 source flow/common.tcl
 source flow/stage_timing.tcl
 source scripts/extraction.tcl
+source flow/held_route.tcl
 
 read_db $::env(STAGE_IN)
 read_corner_libraries
@@ -280,30 +281,38 @@ foreach net [$block getNets] {
 }
 note "global route: $unwired more nets without wires"
 
+# Cells added, resized or moved by the repairs, and the routed nets whose
+# low wires run over their pins, which are routed again with the others
+set changed_insts {}
+dict for {name place} $places_after {
+  if {![dict exists $places_before $name] || [dict get $places_before $name] ne $place} {
+    lappend changed_insts [$block findInst $name]
+  }
+}
+set neighbours 0
+foreach net [nets_over_pins $changed_insts] {
+  if {[dict exists $reroute [$net getName]]} continue
+  odb::dbWire_destroy [$net getWire]
+  dict set reroute [$net getName] 1
+  incr neighbours
+}
+note "reroute: [llength $changed_insts] cells added, resized or moved; $neighbours more nets over their pins"
+
+# Every net to route gets a new global route around the wires that stay.
+foreach name [dict keys $reroute] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && ![$net isSpecial]} { grt::add_net_to_route $net }
+}
+global_route
+
 # ------------------------------------------------------------------------------
 # Route and fill
 # ------------------------------------------------------------------------------
 
-# The router can stop with DRT-1231 (a pin without access point) on a net
-# that kept its wires, as at a scan-enable pin of the command queue in run
-# 21. Each such net loses its wires and the route starts again.
-set route_options [list -output_drc [stage_report route_eco_drc.rpt] -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1]
-for {set attempt 1} {1} {incr attempt} {
-  if {![catch {tee -variable route_log [list detailed_route {*}$route_options]} message]} break
-  if {![string match *DRT-1231* $message] || $attempt == 4} { error $message }
-  set cleared 0
-  foreach {match owner term} [regexp -all -inline {Pin (\S+)/([^/\s]+) does not have access point} $route_log] {
-    set inst [$block findInst $owner]
-    if {$inst eq "NULL"} { error "no instance $owner named by DRT-1231" }
-    set net [[$inst findITerm $term] getNet]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr cleared
-    }
-  }
-  if {!$cleared} { error "DRT-1231 without a routed net to clear" }
-  note "route attempt $attempt stopped on a pin without access: $cleared nets routed again"
-}
+# Only the nets without wires are routed; the others are held (flow/held_route.tcl).
+set held [hold_routed_nets]
+detailed_route -output_drc [stage_report route_eco_drc.rpt] -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1
+release_routed_nets $held
 
 filler_placement $::env(FILL_CELLS)
 check_placement -verbose
