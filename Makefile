@@ -140,15 +140,28 @@ $(BUILD_DIR)/routed.odb: $(BUILD_DIR)/routed.key
 
 # Hold, slew and SRAM taps on extracted parasitics, the router's leftovers
 # routed again, and fill
-ECO_SETTINGS := $(ECO_HOLD_MARGIN) $(ECO_ROUTE_ITERATIONS) $(SRAM_ADVANCE_SLOW) $(SRAM_ADVANCE_TOLERANCE) \
+ECO_SETTINGS := $(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_ROUTE_ITERATIONS) $(SRAM_ADVANCE_SLOW) $(SRAM_ADVANCE_TOLERANCE) \
                 $(SRAM_ADVANCE_MIN_FAST) $(HOLD_CELLS) $(PAD_CLOCK_SITES) $(FILL_CELLS)
 
-$(eval $(call content_key,final,$(BUILD_DIR)/routed.odb flow/route_eco.tcl flow/held_route.tcl flow/stage_timing.tcl flow/common.tcl scripts/extraction.tcl $(SDC_FILES),$(PLACE_SETTINGS) $(ROUTE_SETTINGS) $(ECO_SETTINGS)))
-$(BUILD_DIR)/final.odb: $(BUILD_DIR)/final.key
+$(eval $(call content_key,route_eco,$(BUILD_DIR)/routed.odb flow/route_eco.tcl flow/held_route.tcl flow/stage_timing.tcl flow/common.tcl scripts/extraction.tcl $(SDC_FILES),$(PLACE_SETTINGS) $(ROUTE_SETTINGS) $(ECO_SETTINGS)))
+$(BUILD_DIR)/route_eco.odb: $(BUILD_DIR)/route_eco.key
 	@mkdir -p $(LOG_DIR) $(REPORT_DIR)
 	ROUTE_ECO_STEP=extract STAGE_IN=$(BUILD_DIR)/routed.odb $(OPENROAD) flow/route_eco.tcl \
 	  > $(LOG_DIR)/route_eco_extract.log 2>&1 || { tail -20 $(LOG_DIR)/route_eco_extract.log; false; }
 	$(call openroad_stage,$(BUILD_DIR)/routed.odb,route_eco)
+
+# The ECO's new wires checked against the held ones and mended, then fill
+REPAIR_ENV = REPAIR_NETS=$(REPORT_DIR)/route_eco_nets.txt REPAIR_CHECK=$(REPORT_DIR)/route_check.rpt \
+             REPAIR_DRC=$(REPORT_DIR)/route_repair_drc.rpt DEF_OUT=$(BUILD_DIR)/final.def
+
+$(eval $(call content_key,final,$(BUILD_DIR)/route_eco.odb flow/route_repair.tcl flow/held_route.tcl flow/common.tcl,$(PLACE_SETTINGS) $(ROUTE_SETTINGS) $(ECO_SETTINGS)))
+$(BUILD_DIR)/final.odb: $(BUILD_DIR)/final.key
+	@mkdir -p $(LOG_DIR) $(REPORT_DIR)
+	$(REPAIR_ENV) REPAIR_STEP=check STAGE_IN=$(BUILD_DIR)/route_eco.odb $(OPENROAD) flow/route_repair.tcl \
+	  > $(LOG_DIR)/route_check.log 2>&1 || { tail -20 $(LOG_DIR)/route_check.log; false; }
+	$(REPAIR_ENV) STAGE_IN=$(BUILD_DIR)/route_eco.odb STAGE_OUT=$@.tmp $(OPENROAD) flow/route_repair.tcl \
+	  > $(LOG_DIR)/route_repair.log 2>&1 || { tail -20 $(LOG_DIR)/route_repair.log; false; }
+	mv $@.tmp $@
 
 global_route: $(BUILD_DIR)/global_route.odb
 route: $(BUILD_DIR)/final.odb

@@ -373,6 +373,16 @@ utl::info FLW 117 "[llength $neighbours] nets over the pins of changed cells rou
 # Passes after the fourth work only where violations are left, which is
 # cheap with the other nets held, so the ECO runs as many passes as the
 # routed-database stage of the base.
+# The nets that the router routes are named in a file for the repair
+# session (flow/route_repair.tcl), which checks their new wires against
+# their neighbours.
+set file [open $::env(BUILD_DIR)/reports/eco_route_nets.txt w]
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] ne "NULL"} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  puts $file [$net getName]
+}
+close $file
 set held [hold_routed_nets]
 detailed_route -output_drc [stage_report eco_route_drc.rpt] -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1
 release_routed_nets $held

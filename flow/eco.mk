@@ -22,7 +22,7 @@ ECO_REVISION_SETTINGS := $(ECO_PIN_LAYERS) $(SOUTH_WEST_WIDTH) $(PORT_BUDGET) $(
 
 # The ECO runs again when the base's routed database, the script, the pin
 # order or a setting that it reads changes.
-ECO_INPUTS := $(BUILD_DIR)/final.odb eco/xce_eco.tcl flow/held_route.tcl $(ECO_PIN_ORDER) flow/common.tcl flow/stage_timing.tcl \
+ECO_INPUTS := $(BUILD_DIR)/final.odb eco/xce_eco.tcl flow/held_route.tcl flow/route_repair.tcl $(ECO_PIN_ORDER) flow/common.tcl flow/stage_timing.tcl \
               scripts/extraction.tcl $(SDC_FILES)
 
 $(ECO_BUILD_DIR)/final.key: $(ECO_INPUTS) FORCE
@@ -31,17 +31,27 @@ $(ECO_BUILD_DIR)/final.key: $(ECO_INPUTS) FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # Two sessions of the script: the base's extraction, whose rewritten wires
-# are thrown away with its session, then the ECO itself. It writes final.def
-# beside the database and its reports under the ECO's own folder.
+# are thrown away with its session, then the ECO itself; then the repair
+# sessions of the routed-database ECO (flow/route_repair.tcl), which check
+# the new wires against the held ones, mend what the check finds, fill, and
+# write final.def beside the database. Reports go under the ECO's own folder.
 ECO_ENV := BUILD_DIR=$(ECO_BUILD_DIR) ECO_BASE=$(BUILD_DIR)/final.odb ECO_SPEF=$(ECO_BUILD_DIR)/base.spef
+
+ECO_REPAIR_ENV := BUILD_DIR=$(ECO_BUILD_DIR) REPAIR_NETS=$(ECO_BUILD_DIR)/reports/eco_route_nets.txt \
+                  REPAIR_CHECK=$(ECO_BUILD_DIR)/reports/eco_check.rpt REPAIR_DRC=$(ECO_BUILD_DIR)/reports/eco_repair_drc.rpt \
+                  DEF_OUT=$(ECO_BUILD_DIR)/final.def
 
 $(ECO_BUILD_DIR)/final.odb: $(ECO_BUILD_DIR)/final.key
 	@mkdir -p $(ECO_LOG_DIR) $(ECO_BUILD_DIR)/reports
 	$(ECO_ENV) ECO_STEP=extract $(OPENROAD) eco/xce_eco.tcl > $(ECO_LOG_DIR)/eco_extract.log 2>&1 \
 	  || { tail -20 $(ECO_LOG_DIR)/eco_extract.log; false; }
-	$(ECO_ENV) ECO_STEP=eco ECO_PIN_ORDER=$(ECO_PIN_ORDER) ECO_OUT=$@.tmp $(OPENROAD) eco/xce_eco.tcl \
+	$(ECO_ENV) ECO_STEP=eco ECO_PIN_ORDER=$(ECO_PIN_ORDER) ECO_OUT=$(ECO_BUILD_DIR)/eco_route.odb $(OPENROAD) eco/xce_eco.tcl \
 	  > $(ECO_LOG_DIR)/eco.log 2>&1 || { tail -20 $(ECO_LOG_DIR)/eco.log; false; }
 	rm $(ECO_BUILD_DIR)/base.spef
+	$(ECO_REPAIR_ENV) REPAIR_STEP=check STAGE_IN=$(ECO_BUILD_DIR)/eco_route.odb $(OPENROAD) flow/route_repair.tcl \
+	  > $(ECO_LOG_DIR)/eco_check.log 2>&1 || { tail -20 $(ECO_LOG_DIR)/eco_check.log; false; }
+	$(ECO_REPAIR_ENV) STAGE_IN=$(ECO_BUILD_DIR)/eco_route.odb STAGE_OUT=$@.tmp $(OPENROAD) flow/route_repair.tcl \
+	  > $(ECO_LOG_DIR)/eco_repair.log 2>&1 || { tail -20 $(ECO_LOG_DIR)/eco_repair.log; false; }
 	mv $@.tmp $@
 
 $(ECO_BUILD_DIR)/final.def: $(ECO_BUILD_DIR)/final.odb

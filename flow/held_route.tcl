@@ -12,8 +12,9 @@
 # router runs, and get both back after.
 
 # The base router's access points go first, because the router crashed
-# writing its own over them. Returns what release_routed_nets needs.
-proc hold_routed_nets {} {
+# writing its own over them. Nets named in keep (a dict) stay as they are.
+# Returns what release_routed_nets needs.
+proc hold_routed_nets {{keep {}}} {
   set block [ord::get_db_block]
   foreach point [$block getAccessPoints] {
     odb::dbAccessPoint_destroy $point
@@ -25,6 +26,7 @@ proc hold_routed_nets {} {
   foreach net [$block getNets] {
     set wire [$net getWire]
     if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK} || $wire eq "NULL"} continue
+    if {[dict exists $keep [$net getName]]} continue
     set swire [odb::dbSWire_create $net ROUTED]
     $walk begin $wire
     while {[$walk getNextPath $path]} {

@@ -120,23 +120,56 @@ while {[llength $nets]} {
   }
 }
 
-set moved_taps 0
-foreach buffer [$block getInsts] {
-  if {![string match sram_clock_* [$buffer getName]]} continue
-  set macro_pins {}
-  foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
-    if {[$iterm getIoType] eq "INPUT"} { lappend macro_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }
-  }
-  # worst pin: largest advance at SS, smallest at FF
+# worst pin of an SRAM clock buffer: largest advance at SS, smallest at FF
+proc tap_worst {buffer} {
   set slow_worst -1e9
   set fast_worst 1e9
-  foreach name $macro_pins {
-    set at [arrival $name]
-    set slow_worst [expr {max($slow_worst, [dict get $means slow] - [dict get $at slow])}]
-    set fast_worst [expr {min($fast_worst, [dict get $means fast] - [dict get $at fast])}]
+  foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} continue
+    set at [arrival [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set slow_worst [expr {max($slow_worst, [dict get $::means slow] - [dict get $at slow])}]
+    set fast_worst [expr {min($fast_worst, [dict get $::means fast] - [dict get $at fast])}]
   }
-  # moved only when within a few ps of the window's edges (finding R8)
+  return [list $slow_worst $fast_worst]
+}
+
+# A macro's own clock buffer is resized first: that changes its arrival
+# only, and the extracted wires still hold, so timing reads it exactly. A
+# move of the tap also changes the arrivals of the other loads of both
+# tree buffers, which the prediction below leaves out: in run 21 four moves
+# put three other macros out of the window by up to 5.7 ps.
+set tap_sizes {}
+foreach name {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24} {
+  set master [[ord::get_db] findMaster ${name}_ASAP7_75t_L]
+  if {$master ne "NULL"} { lappend tap_sizes $master }
+}
+
+set moved_taps 0
+set resized_taps 0
+foreach buffer [$block getInsts] {
+  if {![string match sram_clock_* [$buffer getName]]} continue
+  lassign [tap_worst $buffer] slow_worst fast_worst
+  # acted on only when within a few ps of the window's edges (finding R8)
   if {$slow_worst <= 97.0 && $fast_worst >= 46.5} continue
+
+  set old_master [$buffer getMaster]
+  set best [list [expr {min(97.0 - $slow_worst, $fast_worst - 46.5)}] $old_master $slow_worst $fast_worst]
+  foreach master $tap_sizes {
+    if {$master eq $old_master} continue
+    $buffer swapMaster $master
+    lassign [tap_worst $buffer] new_slow new_fast
+    set margin [expr {min(97.0 - $new_slow, $new_fast - 46.5)}]
+    if {$margin > [lindex $best 0]} { set best [list $margin $master $new_slow $new_fast] }
+  }
+  lassign $best margin master new_slow new_fast
+  $buffer swapMaster $master
+  if {$margin >= 0} {
+    note [format "SRAM tap: %s resized from %s to %s (%.1f / %.1f ps at SS / FF to %.1f / %.1f ps)" \
+      [$buffer getName] [$old_master getName] [$master getName] $slow_worst $fast_worst $new_slow $new_fast]
+    incr resized_taps
+    continue
+  }
+  $buffer swapMaster $old_master
 
   set input [[$buffer findITerm A] getNet]
   set driver [[$input getFirstOutput] getInst]
@@ -163,13 +196,22 @@ foreach buffer [$block getInsts] {
     [$buffer getName] [$driver getName] $slow_worst $fast_worst [$tap getName] $new_slow $new_fast]
   incr moved_taps
 }
-note "SRAM taps moved: $moved_taps"
+note "SRAM taps resized: $resized_taps, moved: $moved_taps"
 
 # ------------------------------------------------------------------------------
 # Repair on extracted parasitics
 # ------------------------------------------------------------------------------
 
 repair_design -slew_margin $::env(SLEW_MARGIN)
+
+# Setup is repaired first, with a margin for the gap between the flow's
+# extraction and sign-off's (run 21: -13.2 ps here, -25.8 ps at sign-off
+# after the ECO), and hold after it: the other order left hold at -13.2 ps
+# on the flow's estimate in a trial of run 21.
+if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $::env(ECO_SETUP_MARGIN)} {
+  repair_timing -setup -repair_tns 100 -setup_margin $::env(ECO_SETUP_MARGIN)
+}
+note "setup repair: [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps after it"
 
 set hold_before [hold_cell_count]
 unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
@@ -214,9 +256,7 @@ foreach pin $short_pins {
 note "hold mend: $left endpoints left under the margin"
 set_dont_use [get_lib_cells $::env(HOLD_CELLS)]
 note "hold repair: [expr {[hold_cell_count] - $hold_before}] hold cells added"
-if {[sta::worst_slack_cmd max] < 0} {
-  repair_timing -setup -repair_tns 100 -setup_margin 0
-}
+note "after repair: setup [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps, hold [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps (estimated wires for changed nets)"
 
 pad_clock_cells
 detailed_placement
@@ -306,21 +346,26 @@ foreach name [dict keys $reroute] {
 global_route
 
 # ------------------------------------------------------------------------------
-# Route and fill
+# Route
 # ------------------------------------------------------------------------------
 
-# Only the nets without wires are routed; the others are held (flow/held_route.tcl).
+# Only the nets without wires are routed; the others are held
+# (flow/held_route.tcl). Their names go to a file for the repair sessions
+# (flow/route_repair.tcl), which check the new wires against the held ones
+# and add the fill.
+set file [open [stage_report route_eco_nets.txt] w]
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] ne "NULL"} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  puts $file [$net getName]
+}
+close $file
 set held [hold_routed_nets]
 detailed_route -output_drc [stage_report route_eco_drc.rpt] -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1
 release_routed_nets $held
-
-filler_placement $::env(FILL_CELLS)
-check_placement -verbose
-global_connect
 
 note "after ECO: [hold_cell_count] hold cells"
 close $report
 
 report_design_area
 write_stage
-write_def $::env(BUILD_DIR)/final.def

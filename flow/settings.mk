@@ -176,9 +176,13 @@ export ROUTING_ADJUSTMENT = M2 0.45 M3 0.40 M4 0.20 M5 0.15 M6 0.15 M7 0.10
 export ROUTE_ITERATIONS  = 3
 export FILL_CELLS        = $(foreach vt,$(VT_TAGS),FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
 
-# Routed-database ECO (flow/route_eco.tcl): hold margin in ps on extracted
-# parasitics, and the last pass of its detailed routing
-export ECO_HOLD_MARGIN      = 5
+# Routed-database ECO (flow/route_eco.tcl): hold and setup margins in ps on
+# the flow's extraction, and the last pass of its detailed routing. Run 21
+# at a 5 ps hold margin and no setup margin read hold -2.8 ps at FF (4
+# endpoints) and setup -25.8 ps at SS (walk-cache SRAM address, where the
+# flow's extraction read -13.2 ps before repair) at sign-off.
+export ECO_HOLD_MARGIN      = 10
+export ECO_SETUP_MARGIN     = 15
 export ECO_ROUTE_ITERATIONS = 10
 
 # ------------------------------------------------------------------------------
