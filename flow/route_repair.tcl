@@ -72,28 +72,25 @@ proc marker_nets {report routed} {
 lassign [marker_nets $::env(REPAIR_CHECK) $routed] markers keep
 utl::info FLW 122 "checker: $markers markers; [dict size $keep] nets of markers between two nets or on a net that the ECO routed, routed again"
 
+# The router stops with DRT-1231 where a pin of a net that it routes has
+# no access point among the held wires. In run 21 it stopped so at a
+# rotator scan-enable pin, and again with that pin's net held, so the
+# repair does not try again: the nets then keep the ECO's wires, and the
+# checker's markers stand.
 if {[dict size $keep]} {
-  # The router stops with DRT-1231 where a pin of a net that it routes has
-  # no access point. Such a net is held instead, and the route starts again.
   set options [list -output_drc $::env(REPAIR_DRC) -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1]
-  for {set attempt 1} {1} {incr attempt} {
-    set held [hold_routed_nets $keep]
-    set failed [catch {tee -variable route_log [list detailed_route {*}$options]} message]
-    release_routed_nets $held
-    if {!$failed} break
-    if {![string match *DRT-1231* $message] || $attempt == 4} { error $message }
-    set dropped 0
-    foreach {match owner term} [regexp -all -inline {Pin (\S+)/([^/\s]+) does not have access point} $route_log] {
-      set inst [$block findInst $owner]
-      if {$inst eq "NULL"} { error "no instance $owner named by DRT-1231" }
-      set net [[$inst findITerm $term] getNet]
-      if {$net ne "NULL" && [dict exists $keep [$net getName]]} {
-        dict unset keep [$net getName]
-        incr dropped
-      }
+  set held [hold_routed_nets $keep]
+  set failed [catch {tee -variable route_log [list detailed_route {*}$options]} message]
+  release_routed_nets $held
+  if {$failed} {
+    if {![string match *DRT-1231* $message]} { error $message }
+    set pins [regexp -all -inline {Pin \S+ does not have access point} $route_log]
+    set bare 0
+    dict for {name flag} $keep {
+      if {[[$block findNet $name] getWire] eq "NULL"} { incr bare }
     }
-    if {!$dropped} { error "DRT-1231 on no net that this session routes" }
-    utl::info FLW 123 "route attempt $attempt stopped on a pin without access: $dropped nets held"
+    if {$bare} { utl::error FLW 124 "$bare nets lost their wires in the stopped repair route" }
+    utl::warn FLW 123 "repair route stopped on a pin without access ([lindex $pins 0]); the nets keep the ECO's wires"
   }
 }
 
