@@ -11,7 +11,7 @@ flat in ASAP7 at 850 MHz with 18 SRAM macros.
 
 ![Routed layout of xce](runs/xce_routed.png)
 
-The routed layout of run 19 (`make image`), signal and supply wiring by
+The routed layout of run 21 (`make image`), signal and supply wiring by
 layer: M7 straps upright in red, M6 across in blue, M2 to M5 below. The ten
 256x128 translator macros stand along the south edge and the eight
 line-buffer slices under the AXI data pins on the north edge, where only
@@ -21,70 +21,81 @@ the upper layers cross them.
 
 The table gives each target against its measured figure and the run that
 produced it. Figures come from commit `8aa58dc` (RTL and bench) and from
-run 19 (`runs/11_closure.rst`), the latest whole sign-off: the flow of
-commit `1c810c9` from an empty build folder of a clean checkout to detailed
-routing, then the routed database with fill only, streamed and signed off
-by `make signoff`. Paths and power that touch the SRAMs rest on their
-typical-only views and are estimates. Nothing is signed off yet: the
-verdict was SIGNOFF FAIL, with failures under `structure` and `drc` (a
-removed pending row), and every other miss stands in `signoff/pending`.
-Run 21 (`runs/12_strips_and_slice_grid.rst`), a clean checkout of the
-current flow, had not reached sign-off at this commit; its figures so far
-are given after the table.
+run 21 (`runs/13_held_route_check.rst`): a clean checkout whose stages from
+synthesis to detailed routing were built from an empty build folder (record
+12) and whose content keys are unchanged at commit `bf987ad`; the
+routed-database ECO stage, its route check, the GDS and the whole sign-off
+then ran at `bf987ad` by `make signoff`. Paths and power that touch the
+SRAMs rest on their typical-only views and are estimates. Nothing is signed
+off: the verdict was SIGNOFF FAIL, and every miss stands in
+`signoff/pending`. The ECO revision `xce_eco` is given after the table.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Lines per cycle on TLB hits (`bench_lines_per_cycle`) | >= 0.993 | 0.9991 | `test=workload`, latency 16 = depth |
 | Hit latency, sequencer to AR (`bench_hit_latency_cycles`) | <= 5 | 5 | `test=workload` |
 | Walk step, PTE to next PTE read (`bench_walk_step_cycles`) | <= 6 | 5 | `test=walks` |
-| Read tracker depths 32 and 48 at latency = depth | >= 0.993 | 0.9991 at both | `make depths`, run 19 |
-| Coverage, lines and branches | >= 90% | 100% of lines, 99.3% of branches | sign-off, run 19 |
-| Mutants | 26/30 and 14/20 | 30/30 and 19/20 | sign-off, run 19 |
-| Setup slack, every mode and corner | >= 0 | +2.6 ps (func and capture at SS) | sign-off, run 19 |
-| Hold slack, every mode and corner | >= 0 | -3.6 ps at FF (7 endpoints); +5.1 ps at TT, +3.4 ps at SS | sign-off, run 19 (open) |
-| Clock-pin slew at TT | <= 60 ps | 91.4 ps, 14 of 17,525 pins over | sign-off, run 19 (open) |
-| Port registers against the mean clock arrival | 5% of the period (58.8 ps) | -40.4 to +48.2 ps at SS | sign-off and `scripts/port_clock.tcl`, run 19 |
-| SRAM clock advance (R8) | 45 to 100 ps | 78.7 to 96.2 ps at SS, 53.0 to 70.9 ps at FF | `scripts/sram_clock_advance.tcl`, run 19 |
-| Interface slack, base budgets (AXI in, out; command; completion) | >= 0 | +122.3, +195.0; +162.2; +159.7 ps | `scripts/port_slack.tcl`, run 19 |
-| Interface slack, ECO budgets | >= 0 | +4.3, +77.0; +42.2; +39.7 ps | `scripts/port_slack.tcl`, run 19 |
-| Global route overflow | 0 | 0 (20.6% of the tracks used) | run 19 |
-| Detailed routing | no violation | 108 after the router's fourth pass; 53 markers and 11 shorts in sign-off's checker | run 19 (open) |
-| DRC | no class beyond a stock block's | no judged error on the windows drawn | sign-off, run 19 |
-| LVS | clean | 10 shorts, no open | sign-off, run 19 (open) |
-| Antennas | clean | clean (the kit has no antenna rules) | sign-off, run 19 |
-| Electrical (slew, capacitance) | Liberty and SDC limits | slew 0.341 ns at SS on 4 pins (limit 0.32) | sign-off, run 19 (open) |
-| Netlist structure | no multiple drivers | 16 scan_out nets driven twice (fixed in the flow, not yet run) | sign-off, run 19 (open) |
-| Power, workload | reported | not run: the command refuses the locked `macro_mw`; 100.2 mW on the IR basis by `make ir-drop` (estimate, cell activity high) | run 19 |
-| Static IR drop | <= 2% | not run by the command; 2.49% VDD, 2.39% VSS by `make ir-drop`, beside the slices (estimate) | run 19 (open) |
-| Utilization (cells, taps and macros over the core) | 52% +- 2 | 51.7% | `scripts/cell_mix.tcl`, run 19 |
-| Outline | 340.2 x 170.1 um | 340.2 x 170.1 um (57,868 um2) | goal, run 19 |
-| Standard cells | about 67,000 after synthesis (ceiling 100,000) | 81,627 placed | `scripts/cell_mix.tcl`, run 19 |
-| Hold cells | reported | 8,567 (12,135 in run 17) | `make hold-cells`, run 19 global route |
-| SLVT share | <= 32% | 0% | `scripts/cell_mix.tcl`, run 19 |
-| Scan chains | 16, balanced | 15 x 1,154 to 1,155 on `clk`, 200 on `apb_pclk`; every chain shifts once the twice-driven outputs are removed | `scripts/scan_shift.sh`, run 19 (open) |
-| Netlist checks (gatesim, equiv, rtl, crossings) | pass | pass | sign-off, run 19 |
+| Read tracker depths 32 and 48 at latency = depth | >= 0.993 | 0.9991 at both | `make depths`, run 21 |
+| Coverage, lines and branches | >= 90% | 100% of lines, 99.3% of branches | sign-off, run 21 |
+| Mutants | 26/30 and 14/20 | 30/30 and 19/20 | sign-off, run 21 |
+| Setup slack, every mode and corner | >= 0 | -25.5 ps at SS in func and capture (3 endpoints, TNS -28.8 ps, addresses of `u_xlate_src.u_walk_cache.u_ram`); +213.8 ps at TT, +253.3 ps at FF | sign-off, run 21 (open) |
+| Hold slack, every mode and corner | >= 0 | +0.5 ps at FF, +1.9 ps at SS, +3.5 ps at TT | sign-off, run 21 |
+| Clock-pin slew at TT | <= 60 ps | within the limit at every clock pin | sign-off `clocks`, run 21 |
+| Port registers against the mean clock arrival | 5% of the period (58.8 ps) | -35.8 to +54.9 ps at SS | sign-off and `scripts/port_clock.tcl`, run 21 |
+| SRAM clock advance (R8) | 45 to 100 ps | 5 of 26 pins outside: 102.8 to 104.4 ps at SS (slice 6, `u_xlate_dst` way 3), 41.3 to 41.4 ps at FF (slice 4) | `scripts/sram_clock_advance.tcl`, run 21 (open) |
+| Interface slack, base budgets (AXI in, out; command; completion) | >= 0 | +134.6, +188.5; +163.4; +175.3 ps | `scripts/port_slack.tcl`, run 21 |
+| Interface slack, ECO budgets | >= 0 | +16.6, +70.5; +43.4; +55.3 ps | `scripts/port_slack.tcl`, run 21 |
+| Global route overflow | 0 | 0 (20.9% of the tracks used) | run 21 |
+| Detailed routing | no violation | router: 0 after the ECO stage's seventh pass; its own checker: 1,975 markers; sign-off's routing check: 1,075 markers (167 at `058d39c`) | run 21 (open) |
+| DRC | no class beyond a stock block's | 61 M2 and 240 M3 corner-to-corner, 20 M4 spacing errors | sign-off, run 21 (open) |
+| LVS | clean | 1 short between two rotator entry clock nets | sign-off, run 21 (open) |
+| Antennas | clean | clean (the kit has no antenna rules) | sign-off, run 21 |
+| Electrical (slew, capacitance) | Liberty and SDC limits | slew up to 0.379 ns at 8 pins (limit 0.32), at inputs of cells that setup repair cloned | sign-off, run 21 (open) |
+| Netlist structure | no multiple drivers | none | sign-off, run 21 |
+| Power, workload | reported | not run: the command refuses the locked `macro_mw`; 100.7 mW on the IR basis by `make ir-drop` (standard cells 32.9, macros 67.8; estimate) | run 21 |
+| Static IR drop | <= 2% | not run by the command; 1.46% VDD (9.21 mV at 237.7, 167.7 um), 1.44% VSS by `make ir-drop` (estimate) | run 21 |
+| Utilization (cells, taps and macros over the core) | 52% +- 2 | 51.9% | `scripts/cell_mix.tcl`, run 21 |
+| Outline | 340.2 x 170.1 um | 340.2 x 170.1 um (57,868 um2) | goal, run 21 |
+| Standard cells | about 67,000 after synthesis (ceiling 100,000) | 67,228 after synthesis, 82,770 placed | sign-off and `scripts/cell_mix.tcl`, run 21 |
+| Hold cells | reported | 9,350 (8,722 from global route, 628 from the ECO stage) | ECO stage report, run 21 |
+| SLVT share | <= 32% | 0% | `scripts/cell_mix.tcl`, run 21 |
+| Scan chains | 16, balanced | 15 x 1,154 to 1,155 on `clk`, 200 on `apb_pclk`; all 16 shift through | `scripts/scan_shift.sh`, run 21 |
+| Netlist checks (gatesim, equiv, rtl, crossings) | pass | pass | sign-off, run 21 |
 
-Run 21 has the flow of commits `d0fc953` to `931e10e`: clock-gate copies
-cut in shifted strips, edge M5 pairs and doubled M6 pairs beside the
-line-buffer slices, the stitch without the dangling scan-output buffers,
-and the routed-database ECO stage. Its figures at this commit, from the
-flow's own reports (estimated parasitics up to global route, extracted in
-the ECO stage):
+The same run's sign-off at commit `058d39c`, before the ECO stage's
+margins and route check (record 13), read setup -25.8 ps at SS (2
+endpoints), hold -2.8 ps at FF (4 endpoints), one port register 0.1 ps over
+its 58.8 ps, 43 deck errors (38 M3 and 3 M2 corner-to-corner, 2 M4
+spacing), 167 routing markers, and no electrical, LVS or structure miss.
+The margins cleared hold and the port register, but the setup repair's
+clones broke the slew limit at 8 pins, the four times larger reroute drew
+more corner-spacing errors against the held wires, and setup at SS did not
+move: the flow's extraction read +15.4 ps on the same path.
 
-| Figure | Run 19 | Run 21 |
-|---|---|---|
-| Setup and hold after the tree | +1.4 ps, +0.7 ps | +1.4 ps, -1.0 ps |
-| Setup and hold at global route | -8.8 ps, -9.1 ps | -3.2 ps, -11.2 ps |
-| Router violations after the fourth pass | 108 | 57 |
-| Setup and hold on the routed database, extracted | +2.6 ps, -3.3 ps | -13.2 ps, -2.7 ps |
-| ECO stage: SRAM taps moved, slew repairs, hold cells | not run | 4, 58 buffers, 60 cells |
-| Static IR drop, own check (`scripts/ir_drop.tcl`, estimate) | 2.49% VDD, 2.39% VSS | 1.54% VDD, 1.53% VSS on the routed database, 100.6 mW on the IR basis |
+The ECO revision `xce_eco` (command and completion links on the south
+edge, ECO budgets), built by `make eco` on run 21's routed base at commit
+`bf987ad` and signed off by `signoff run signoff/xce_eco.toml --record`:
 
-Run 21's routed-database ECO stage stopped once on DRT-1231 and started
-again with the retry of commit `931e10e`. Its router reads the whole die
-again: its first pass left 5,605 violations, and it was in its second pass
-when this commit was made, so run 21 has no final database, no own checks
-on it (except the IR check above) and no sign-off figures yet.
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Cells added, resized or moved | <= 3% of the base's instances | 365 (3 added, 12 resized, 350 moved), 0.44% | `scripts/check_eco_changes.tcl`, run 21 |
+| Clock tree, SRAMs, registers, outline | unchanged | unchanged (`frozen` 7 of 7) | sign-off, run 21 |
+| Equivalence to the frozen RTL | equivalent | pass | sign-off `equiv`, run 21 |
+| Link pins on the south edge, pin order | as `eco/pin_order.txt` | pass: every one of 1,589 pins on its side, the links on the south edge | `scripts/check_floorplan.tcl`, run 21 |
+| Ports on the ECO budgets (765 and 590 ps, APB 2.0 ns) | every AXI, command and completion port in every mode | pass: 1,466 ports in each of 9 mode and corner constraint sets | `scripts/check_eco_budgets.py`, run 21 |
+| Link-port paths after routing | >= 0 | setup >= +29.7 ps, hold >= +1.8 ps (flow's extraction) | ECO report, run 21 |
+| Setup slack, every mode and corner | >= 0 | -25.3 ps at SS in func and capture (3 endpoints, the base's walk-cache path); +96.2 ps at TT, +135.6 ps at FF | sign-off, run 21 (open) |
+| Hold slack | >= 0 | +0.5 ps at FF, +1.9 ps at SS, +3.5 ps at TT | sign-off, run 21 |
+| Lines per cycle on TLB hits | >= 0.993 | 0.9991 | sign-off `bench`, run 21 |
+| Routing, DRC, LVS | clean | router: 0 violations; sign-off's routing check: 1,192 markers; DRC 69 M2 and 265 M3 corner-to-corner, 20 M4 spacing (the base's and 33 more at the ECO's new wires); LVS: the base's one short | sign-off, run 21 (open) |
+| Electrical | limits | the base's 8 slew pins | sign-off, run 21 (open) |
+| Clocks | limits | pass, 24 of 24 items (clock-pin slew and port-register skew among them) | sign-off, run 21 |
+
+The ECO took 24 minutes on 8 threads: the base's extraction, the pin move
+and port-logic re-placement (12 resized, 350 moved, 3 added), a held route
+of 829 nets (router 0 violations after its sixth pass, 13 GB), the route
+check (2,078 markers, the base's among them) and its repair, which stopped
+on the same DRT-1231 as the base's, fill and GDS.
 
 The standard cell count is about 34% over the first 50,000 estimate after
 synthesis, and the tree and hold cells add about 14,000 more. Most of
@@ -92,10 +103,10 @@ the logic lies in the 64-step rotator queue, the 512-bit data registers and
 the descriptor queue. The read tracker depth moves the size by about 1%, and
 16 was chosen as nearest the estimate (specification, section 10).
 
-The global-route congestion map of run 14 (`make image`; macro areas read
-full because their obstructions count as use):
+The global-route congestion map of run 21 (`make image`; macro areas read
+full because their obstructions count as use; no tile over capacity):
 
-![Global-route congestion of run 14](runs/xce_congestion.png)
+![Global-route congestion of run 21](runs/xce_congestion.png)
 
 ## Status
 
@@ -116,41 +127,44 @@ Closed:
   redone only when its inputs' content changes: scan chains stitched by
   location, clock gates split and balanced, SRAM clock taps, global routing
   without overflow, detailed routing, fill and the GDS.
-- Two complete passes at full size (runs 15 and 19): `make signoff` on the
-  routed GDS, the whole sign-off run in every mode and corner recorded in
-  `runs/signoff.csv` (run 19), and the project's own checks. In run 19,
-  setup, the netlist checks (equiv, rtl, gatesim, crossings), placement,
-  grid, macros, constraints and antennas pass, hold passes at SS and TT,
-  the SRAM clock advance and every port register lie in their windows, and
-  no DRC error is judged.
+- Three complete passes at full size (runs 15, 19 and 21): `make signoff`
+  on the routed GDS, the whole sign-off run in every mode and corner
+  recorded in `runs/signoff.csv` (run 21 at `bf987ad`), and the project's
+  own checks. In run 21, setup at TT and FF, hold in every mode and corner,
+  clock-pin slew, port-register skew, structure, the netlist checks (equiv,
+  rtl, gatesim, crossings), placement, grid, macros, constraints and
+  antennas pass; all 16 scan chains shift through; the own IR check reads
+  1.46% (estimate).
+- The routed-database ECO stage routes only the nets that it changed, with
+  the others held (`flow/held_route.tcl`), in minutes instead of a whole-die
+  route; the I/O ECO routes the same way.
 
 Open (each in `signoff/pending` with its figure and reason):
-- The closure of the base (runs 19 and 21, `runs/11_closure.rst` and
-  `runs/12_strips_and_slice_grid.rst`): hold at FF, the router's leftovers
-  and LVS shorts in the rotator queue, clock-pin slew, four slew pins and
-  the twice-driven scan outputs stand from run 19's sign-off. Run 21 carries
-  the fixes for each (the stitch, gate copies in shifted strips, the slice
-  row's grid, the routed-database ECO stage with its hold mend and DRT-1231
-  retry); its ECO stage and sign-off had not ended at this commit, so no
-  sign-off figure of run 21 exists yet.
+- Routing, DRC and one LVS short of run 21: the held route's router does not
+  check its new wires against held ones for corner spacing, end-of-line and
+  spacing rules, and the route check's repair stops on DRT-1231 (record 13).
+- Setup at SS into the source walk cache's address (-25.5 ps), where the
+  flow's extraction and sign-off disagree by about 40 ps.
+- Slew at 8 inputs of gates that the ECO stage's setup repair cloned.
+- SRAM clock advance: 5 of 26 pins outside the window after the ECO stage's
+  tap moves.
 - Power and IR drop: the command refuses the locked `macro_mw` entry of
-  0.0 mW for the 64x64 slices, also in signoff 1.6d, so neither runs;
+  0.0 mW for the 64x64 slices (signoff 1.6d), so neither runs;
   `make ir-drop` (`scripts/ir_drop.tcl`) stands in on the limits' basis and
   is an estimate. Before its refusal the command wrote its per-instance
   power for run 19: each 256x128 at 2.417 to 2.421 mW of Liberty power
   (3.017 to 3.021 mW on the IR basis, none under 3.0 mW), each 64x64 at
   4.71 to 4.79 mW, 76.4 mW in all at SS for the workload.
-- The ECO revision `xce_eco`: on run 19's base the ECO changed 358 cells
-  (1 added, 13 resized, 344 moved, 0.44% against the 3% limit) in 13
-  minutes, and its own checks (change count, pin sides, budgets) and their
-  fault cases pass. Sign-off's `frozen`, `equiv`, `crossings`, `placement`,
-  `bench` and `grid` pass on it; `structure` and `lvs` fail as on the base
-  (plus 8 shorts of the ECO's router), and the run was stopped for memory
-  before timing, routing and drc. The script now routes with unchanged nets
-  held and reroutes the neighbours of moved cells, which has not yet run
-  to its end. `make signoff` builds and signs off both revisions, but has
-  not yet done so in one sitting. The hand-off views (`make views`) were
-  built and read back on run 15's database only. There is no release yet.
+- The ECO revision `xce_eco` on run 21's base: its own checks (change
+  count 0.44%, pin sides, ECO budgets) and their fault cases pass, and
+  sign-off's `frozen`, `equiv`, `bench`, `clocks` and hold pass; it carries
+  the base's misses (setup at SS, slew, the LVS short) and 33 more deck
+  errors and 117 more routing markers at its new wires against held ones.
+  Its hand-off views and the base's (`make views`) were built from run 21's
+  databases; `make check-views` was not run on them.
+- No `make signoff` has yet run in one sitting from a clean checkout: run 21
+  ran in stages over two sessions (4, then 12, then 8 threads). There is no
+  release yet.
 
 The RTL and the testbench's checks of it are frozen at commit `641f4a4`
 (specification, section 1); a later RTL change names its reason in its
@@ -170,7 +184,7 @@ command), OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with
 | `make depths` | the workload at read tracker depths 32 and 48 |
 | `make synth floorplan pdn scan place clock_tree global_route route gds` | the flow by stage, each stage saved as a database in `build/xce/` |
 | `make ci-flow` | synthesis through placement, the early sign-off and the floorplan check |
-| `make signoff` | every stage to GDS, the whole sign-off run with `--record` and the project's own checks on the routed database, then the ECO revision: its build, sign-off and own checks; prints its run time. The sign-off of run 19 took 37 minutes. Run 21's stages took 7 minutes to placement (4 threads), then 12 for the tree, 57 for global route (50 of them one-thread hold repair) and 117 for detailed route (12 threads, 38 GB at peak); its routed-database ECO stage routes the whole die again (about 35 GB) |
+| `make signoff` | every stage to GDS, the whole sign-off run with `--record` and the project's own checks on the routed database, then the ECO revision: its build, sign-off and own checks; prints its run time. In run 21 (8 threads from the routed database): the routed-database ECO stage 32 minutes (33.7 GB at peak), its route check 7 minutes (about 33 GB), the repair session and fill 5, the base's sign-off 41 minutes on 10 jobs, the ECO revision 24 minutes to its GDS and 40 minutes of sign-off; `make signoff` as a whole took 108 minutes from the routed stage's end. Run 21's earlier stages took 7 minutes to placement (4 threads), then 12 for the tree, 57 for global route (50 of them one-thread hold repair) and 117 for detailed route (12 threads, 38 GB at peak). Stages that need over 30 GB each must not run side by side on a 48 GB machine |
 | `make image` | the placed, routed and congestion pictures in `runs/` |
 | `make hold-cells` | hold-repair cells of the final database by the kind of endpoint that they serve |
 | `make ir-drop`, `make ir-drop-fault` | the project's static IR drop and power at the feed points, standing in for sign-off's power and ir checks (about 7 minutes) |
