@@ -188,6 +188,15 @@ unchanged; every pin on its side with the links on the south edge; and
 every AXI, command and completion port on the ECO budget in all 9 mode and
 corner constraint sets. Its fault cases failed as they must.
 
+``make signoff`` took 108 minutes from the final database: the GDS, the
+base's sign-off with the own checks, then the ECO and its sign-off and
+checks. A first ECO build started beside the base's sign-off to save time
+was stopped by the kernel's memory limit in its route check (about 33 GB
+beside sign-off), and ``make signoff`` then built the ECO after the base's
+sign-off, as it is written to. The hand-off views of both revisions
+(``make views``) took 8 minutes each, and ``make check-views`` read all
+22 files back (pass).
+
 5 Open
 ======
 

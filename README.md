@@ -161,7 +161,7 @@ Open (each in `signoff/pending` with its figure and reason):
   the base's misses (setup at SS, slew, the LVS short) and 33 more deck
   errors and 117 more routing markers at its new wires against held ones.
   Its hand-off views and the base's (`make views`) were built from run 21's
-  databases; `make check-views` was not run on them.
+  databases, and `make check-views` read all 22 of them back (pass).
 - No `make signoff` has yet run in one sitting from a clean checkout: run 21
   ran in stages over two sessions (4, then 12, then 8 threads). There is no
   release yet.
@@ -184,7 +184,7 @@ command), OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with
 | `make depths` | the workload at read tracker depths 32 and 48 |
 | `make synth floorplan pdn scan place clock_tree global_route route gds` | the flow by stage, each stage saved as a database in `build/xce/` |
 | `make ci-flow` | synthesis through placement, the early sign-off and the floorplan check |
-| `make signoff` | every stage to GDS, the whole sign-off run with `--record` and the project's own checks on the routed database, then the ECO revision: its build, sign-off and own checks; prints its run time. In run 21 (8 threads from the routed database): the routed-database ECO stage 32 minutes (33.7 GB at peak), its route check 7 minutes (about 33 GB), the repair session and fill 5, the base's sign-off 41 minutes on 10 jobs, the ECO revision 24 minutes to its GDS and 40 minutes of sign-off; `make signoff` as a whole took 108 minutes from the routed stage's end. Run 21's earlier stages took 7 minutes to placement (4 threads), then 12 for the tree, 57 for global route (50 of them one-thread hold repair) and 117 for detailed route (12 threads, 38 GB at peak). Stages that need over 30 GB each must not run side by side on a 48 GB machine |
+| `make signoff` | every stage to GDS, the whole sign-off run with `--record` and the project's own checks on the routed database, then the ECO revision: its build, sign-off and own checks; prints its run time. In run 21 (8 threads from the routed database): the routed-database ECO stage 32 minutes (33.7 GB at peak), its route check 7 minutes (about 33 GB), the repair session and fill 5, the base's sign-off 41 minutes on 10 jobs, the ECO revision 24 minutes to its GDS and 40 minutes of sign-off; `make signoff` took 108 minutes from the final database (the GDS, both sign-off runs, the ECO and every own check). Run 21's earlier stages took 7 minutes to placement (4 threads), then 12 for the tree, 57 for global route (50 of them one-thread hold repair) and 117 for detailed route (12 threads, 38 GB at peak). Stages that need over 30 GB each must not run side by side on a 48 GB machine |
 | `make image` | the placed, routed and congestion pictures in `runs/` |
 | `make hold-cells` | hold-repair cells of the final database by the kind of endpoint that they serve |
 | `make ir-drop`, `make ir-drop-fault` | the project's static IR drop and power at the feed points, standing in for sign-off's power and ir checks (about 7 minutes) |
