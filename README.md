@@ -161,7 +161,8 @@ Open (each in `signoff/pending` with its figure and reason):
   the base's misses (setup at SS, slew, the LVS short) and 33 more deck
   errors and 117 more routing markers at its new wires against held ones.
   Its hand-off views and the base's (`make views`) were built from run 21's
-  databases, and `make check-views` read all 22 of them back (pass).
+  databases; `make check-views` read all 22 of them back and
+  `make check-views-fault` refused its damaged copy (both pass).
 - No `make signoff` has yet run in one sitting from a clean checkout: run 21
   ran in stages over two sessions (4, then 12, then 8 threads). There is no
   release yet.
