@@ -139,8 +139,8 @@ $(BUILD_DIR)/routed.odb: $(BUILD_DIR)/routed.key
 	$(call openroad_stage,$(BUILD_DIR)/global_route.odb,detail_route)
 
 # Hold, slew and SRAM taps on extracted parasitics, the router's leftovers
-# routed again, and fill
-ECO_SETTINGS := $(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_ROUTE_ITERATIONS) $(SRAM_ADVANCE_SLOW) $(SRAM_ADVANCE_TOLERANCE) \
+# routed again
+ECO_SETTINGS := $(ECO_HOLD_MARGIN) $(ECO_ROUTE_ITERATIONS) $(SRAM_ADVANCE_SLOW) $(SRAM_ADVANCE_TOLERANCE) \
                 $(SRAM_ADVANCE_MIN_FAST) $(HOLD_CELLS) $(PAD_CLOCK_SITES) $(FILL_CELLS)
 
 $(eval $(call content_key,route_eco,$(BUILD_DIR)/routed.odb flow/route_eco.tcl flow/held_route.tcl flow/stage_timing.tcl flow/common.tcl scripts/extraction.tcl $(SDC_FILES),$(PLACE_SETTINGS) $(ROUTE_SETTINGS) $(ECO_SETTINGS)))
@@ -152,15 +152,29 @@ $(BUILD_DIR)/route_eco.odb: $(BUILD_DIR)/route_eco.key
 
 # The ECO's new wires checked against the held ones and mended, then fill
 REPAIR_ENV = REPAIR_NETS=$(REPORT_DIR)/route_eco_nets.txt REPAIR_CHECK=$(REPORT_DIR)/route_check.rpt \
-             REPAIR_DRC=$(REPORT_DIR)/route_repair_drc.rpt DEF_OUT=$(BUILD_DIR)/final.def
+             REPAIR_DRC=$(REPORT_DIR)/route_repair_drc.rpt DEF_OUT=$(BUILD_DIR)/repaired.def
 
-$(eval $(call content_key,final,$(BUILD_DIR)/route_eco.odb flow/route_repair.tcl flow/held_route.tcl flow/common.tcl,$(PLACE_SETTINGS) $(ROUTE_SETTINGS) $(ECO_SETTINGS)))
-$(BUILD_DIR)/final.odb: $(BUILD_DIR)/final.key
+$(eval $(call content_key,repaired,$(BUILD_DIR)/route_eco.odb flow/route_repair.tcl flow/held_route.tcl flow/common.tcl,$(PLACE_SETTINGS) $(ROUTE_SETTINGS) $(ECO_SETTINGS)))
+$(BUILD_DIR)/repaired.odb: $(BUILD_DIR)/repaired.key
 	@mkdir -p $(LOG_DIR) $(REPORT_DIR)
 	$(REPAIR_ENV) REPAIR_STEP=check STAGE_IN=$(BUILD_DIR)/route_eco.odb $(OPENROAD) flow/route_repair.tcl \
 	  > $(LOG_DIR)/route_check.log 2>&1 || { tail -20 $(LOG_DIR)/route_check.log; false; }
 	$(REPAIR_ENV) STAGE_IN=$(BUILD_DIR)/route_eco.odb STAGE_OUT=$@.tmp $(OPENROAD) flow/route_repair.tcl \
 	  > $(LOG_DIR)/route_repair.log 2>&1 || { tail -20 $(LOG_DIR)/route_repair.log; false; }
+	mv $@.tmp $@
+
+# Last setup misses closed by threshold swaps on the routed database, which
+# change no wire: the database is extracted in a session of its own, as in
+# the ECO stage, and the swaps read the SPEF.
+SWAP_SETTINGS := $(SWAP_SETUP_MARGIN) $(SWAP_HOLD_MARGIN) $(SWAP_ROUNDS)
+
+$(eval $(call content_key,final,$(BUILD_DIR)/repaired.odb flow/setup_swap.tcl flow/common.tcl scripts/extraction.tcl $(SDC_FILES),$(PLACE_SETTINGS) $(SWAP_SETTINGS)))
+$(BUILD_DIR)/final.odb: $(BUILD_DIR)/final.key
+	@mkdir -p $(LOG_DIR) $(REPORT_DIR)
+	SWAP_STEP=extract STAGE_IN=$(BUILD_DIR)/repaired.odb SPEF_IN=$(BUILD_DIR)/repaired.spef $(OPENROAD) flow/setup_swap.tcl \
+	  > $(LOG_DIR)/setup_swap_extract.log 2>&1 || { tail -20 $(LOG_DIR)/setup_swap_extract.log; false; }
+	STAGE_IN=$(BUILD_DIR)/repaired.odb STAGE_OUT=$@.tmp SPEF_IN=$(BUILD_DIR)/repaired.spef DEF_OUT=$(BUILD_DIR)/final.def \
+	  $(OPENROAD) flow/setup_swap.tcl > $(LOG_DIR)/setup_swap.log 2>&1 || { tail -20 $(LOG_DIR)/setup_swap.log; false; }
 	mv $@.tmp $@
 
 global_route: $(BUILD_DIR)/global_route.odb

@@ -204,14 +204,14 @@ note "SRAM taps resized: $resized_taps, moved: $moved_taps"
 
 repair_design -slew_margin $::env(SLEW_MARGIN)
 
-# Setup is repaired first, with a margin for the gap between the flow's
-# extraction and sign-off's (run 21: -13.2 ps here, -25.8 ps at sign-off
-# after the ECO), and hold after it: the other order left hold at -13.2 ps
-# on the flow's estimate in a trial of run 21.
-if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $::env(ECO_SETUP_MARGIN)} {
-  repair_timing -setup -repair_tns 100 -setup_margin $::env(ECO_SETUP_MARGIN)
-}
-note "setup repair: [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps after it"
+# Setup is not repaired here. The resizer times the nets that it changes
+# without wires (EST-0027), so its gains are lost to the wires that the
+# router then draws: in run 21 a repair to a 15 ps margin read +15.4 ps
+# and sign-off -25.5 ps on the walk-cache SRAM's address, with the same
+# cells on the path, and its clones put eight pins over their slew limit.
+# The last setup misses are closed after routing by threshold swaps on the
+# extracted database (flow/setup_swap.tcl), which change no wire.
+note "setup before hold repair: [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps"
 
 set hold_before [hold_cell_count]
 unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]

@@ -176,14 +176,21 @@ export ROUTING_ADJUSTMENT = M2 0.45 M3 0.40 M4 0.20 M5 0.15 M6 0.15 M7 0.10
 export ROUTE_ITERATIONS  = 3
 export FILL_CELLS        = $(foreach vt,$(VT_TAGS),FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
 
-# Routed-database ECO (flow/route_eco.tcl): hold and setup margins in ps on
-# the flow's extraction, and the last pass of its detailed routing. Run 21
-# at a 5 ps hold margin and no setup margin read hold -2.8 ps at FF (4
-# endpoints) and setup -25.8 ps at SS (walk-cache SRAM address, where the
-# flow's extraction read -13.2 ps before repair) at sign-off.
+# Routed-database ECO (flow/route_eco.tcl): hold margin in ps on the flow's
+# extraction, and the last pass of its detailed routing. Run 21 at a 5 ps
+# hold margin read hold -2.8 ps at FF (4 endpoints) at sign-off, and at
+# 10 ps +0.5 ps.
 export ECO_HOLD_MARGIN      = 10
-export ECO_SETUP_MARGIN     = 15
 export ECO_ROUTE_ITERATIONS = 10
+
+# Threshold swaps on the repaired database (flow/setup_swap.tcl): setup
+# margin at SS and hold margin at FF in ps on the extraction, which equals
+# sign-off's (run 21: -25.53 ps on the walk-cache path by both), and the
+# most swaps. On run 21's final database four swaps took setup from -25.5
+# to +9.5 ps, with hold at FF unchanged at +0.5 ps.
+export SWAP_SETUP_MARGIN    = 5
+export SWAP_HOLD_MARGIN     = 5
+export SWAP_ROUNDS          = 200
 
 # ------------------------------------------------------------------------------
 # Floorplan check
