@@ -163,18 +163,19 @@ $(BUILD_DIR)/repaired.odb: $(BUILD_DIR)/repaired.key
 	  > $(LOG_DIR)/route_repair.log 2>&1 || { tail -20 $(LOG_DIR)/route_repair.log; false; }
 	mv $@.tmp $@
 
-# Last setup misses closed by threshold swaps on the routed database, which
-# change no wire: the database is extracted in a session of its own, as in
-# the ECO stage, and the swaps read the SPEF.
+# Threshold swaps on the routed database, which change no wire: SRAM clock
+# buffers outside their window, the last setup misses and slew misses
+# (flow/threshold_swap.tcl). The database is extracted in a session of its
+# own, as in the ECO stage, and the swaps read the SPEF.
 SWAP_SETTINGS := $(SWAP_SETUP_MARGIN) $(SWAP_HOLD_MARGIN) $(SWAP_ROUNDS)
 
-$(eval $(call content_key,final,$(BUILD_DIR)/repaired.odb flow/setup_swap.tcl flow/common.tcl scripts/extraction.tcl $(SDC_FILES),$(PLACE_SETTINGS) $(SWAP_SETTINGS)))
+$(eval $(call content_key,final,$(BUILD_DIR)/repaired.odb flow/threshold_swap.tcl flow/common.tcl scripts/extraction.tcl $(SDC_FILES),$(PLACE_SETTINGS) $(SWAP_SETTINGS)))
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/final.key
 	@mkdir -p $(LOG_DIR) $(REPORT_DIR)
-	SWAP_STEP=extract STAGE_IN=$(BUILD_DIR)/repaired.odb SPEF_IN=$(BUILD_DIR)/repaired.spef $(OPENROAD) flow/setup_swap.tcl \
-	  > $(LOG_DIR)/setup_swap_extract.log 2>&1 || { tail -20 $(LOG_DIR)/setup_swap_extract.log; false; }
+	SWAP_STEP=extract STAGE_IN=$(BUILD_DIR)/repaired.odb SPEF_IN=$(BUILD_DIR)/repaired.spef $(OPENROAD) flow/threshold_swap.tcl \
+	  > $(LOG_DIR)/threshold_swap_extract.log 2>&1 || { tail -20 $(LOG_DIR)/threshold_swap_extract.log; false; }
 	STAGE_IN=$(BUILD_DIR)/repaired.odb STAGE_OUT=$@.tmp SPEF_IN=$(BUILD_DIR)/repaired.spef DEF_OUT=$(BUILD_DIR)/final.def \
-	  $(OPENROAD) flow/setup_swap.tcl > $(LOG_DIR)/setup_swap.log 2>&1 || { tail -20 $(LOG_DIR)/setup_swap.log; false; }
+	  $(OPENROAD) flow/threshold_swap.tcl > $(LOG_DIR)/threshold_swap.log 2>&1 || { tail -20 $(LOG_DIR)/threshold_swap.log; false; }
 	mv $@.tmp $@
 
 global_route: $(BUILD_DIR)/global_route.odb

@@ -210,7 +210,7 @@ repair_design -slew_margin $::env(SLEW_MARGIN)
 # and sign-off -25.5 ps on the walk-cache SRAM's address, with the same
 # cells on the path, and its clones put eight pins over their slew limit.
 # The last setup misses are closed after routing by threshold swaps on the
-# extracted database (flow/setup_swap.tcl), which change no wire.
+# extracted database (flow/threshold_swap.tcl), which change no wire.
 note "setup before hold repair: [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps"
 
 set hold_before [hold_cell_count]

@@ -183,11 +183,12 @@ export FILL_CELLS        = $(foreach vt,$(VT_TAGS),FILLERxp5_ASAP7_75t_$(vt) FIL
 export ECO_HOLD_MARGIN      = 10
 export ECO_ROUTE_ITERATIONS = 10
 
-# Threshold swaps on the repaired database (flow/setup_swap.tcl): setup
-# margin at SS and hold margin at FF in ps on the extraction, which equals
+# Threshold swaps on the repaired database (flow/threshold_swap.tcl): setup
+# margin at SS and hold margin in ps on its extraction, which equals
 # sign-off's (run 21: -25.53 ps on the walk-cache path by both), and the
-# most swaps. On run 21's final database four swaps took setup from -25.5
-# to +9.5 ps, with hold at FF unchanged at +0.5 ps.
+# most setup swaps. On run 21's final database two SRAM clock buffers and
+# four cells on the walk-cache path were swapped: setup from -25.5 to
+# +9.4 ps at SS, hold at FF unchanged at +0.5 ps.
 export SWAP_SETUP_MARGIN    = 5
 export SWAP_HOLD_MARGIN     = 5
 export SWAP_ROUNDS          = 200

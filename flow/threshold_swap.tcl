@@ -1,18 +1,24 @@
 # ==============================================================================
-# setup_swap.tcl : last setup misses closed by threshold swaps on the routed database
+# threshold_swap.tcl : threshold swaps on the routed database
 # ==============================================================================
 
-# The routed-database ECO repairs on extracted wires, but its resizer times
-# the nets that it changes without wires (EST-0027), so its last gains can
-# be lost to the wires that the router then draws: in run 21 it read
-# +15.4 ps on the walk-cache SRAM's address and sign-off -25.5 ps. This
-# stage reads the repaired database with its extraction (SPEF_IN, written
-# by this script in a session of its own, the same extraction as sign-off's) and
-# swaps regular-threshold cells on the worst setup paths at the slow corner
-# to their low-threshold twins. The twins have the same outline, pins and
-# obstructions but the threshold layer, so no wire changes and the routing
-# stays as it is. A swap that would bring hold at the fast corner under
-# SWAP_HOLD_MARGIN on any path through the cell is taken back.
+# The last timing work on the routed database changes no wire. The ECO stage
+# repairs on extracted wires, but its resizer times the nets that it changes
+# without wires (EST-0027), so its gains can be lost to the wires that the
+# router then draws: in run 21 it read +15.4 ps on the walk-cache SRAM's
+# address where sign-off read -25.5 ps. This stage reads the repaired
+# database with its extraction (SPEF_IN, written by this script in a session
+# of its own, the same extraction as sign-off's) and swaps cells to their
+# threshold twins, which in the kit's LEFs differ only in the threshold
+# layer of their obstruction, so the routing stays as it is:
+#   1. the clock buffer of each SRAM outside its clock-advance window;
+#   2. regular-threshold cells on the worst setup path at SS, slowest
+#      stage first, to the low-threshold twin, until setup clears
+#      SWAP_SETUP_MARGIN or no regular-threshold cell is left on the path;
+#   3. the regular-threshold driver of each net over its slew limit.
+# A data cell's swap that brings hold under SWAP_HOLD_MARGIN on a path
+# through the cell, or an SRAM clock buffer's swap that brings the worst
+# hold under the lower of its value before and that margin, is taken back.
 
 source flow/common.tcl
 source scripts/extraction.tcl
@@ -43,7 +49,7 @@ foreach corner {slow fast} {
 
 set margin      $::env(SWAP_SETUP_MARGIN)
 set hold_margin $::env(SWAP_HOLD_MARGIN)
-set report [open [stage_report setup_swap.rpt] w]
+set report [open [stage_report threshold_swap.rpt] w]
 
 proc note {text} {
   puts $::report $text
@@ -68,7 +74,77 @@ proc hold_through {inst} {
 
 lassign [worst max slow] setup_before
 lassign [worst min fast] hold_before
+lassign [worst min slow] hold_slow_before
 note [format "before: setup %.1f ps at SS, hold %.1f ps at FF" $setup_before $hold_before]
+
+# ------------------------------------------------------------------------------
+# SRAM clock advance
+# ------------------------------------------------------------------------------
+
+# Each SRAM clock pin must lead the mean register leaf by 45 to 100 ps
+# (finding R8). The ECO stage sets the macros' clock buffers on estimated
+# wires for its new ones; run 21 ended with 2 macros above 100 ps at SS and
+# one under 45 ps at FF. The threshold twin of a macro's own clock buffer
+# shifts that macro's clock alone, on the same wires: a regular-threshold
+# buffer is slower. Each buffer whose macro lies outside 46.5 to 97 ps takes
+# its twin if that brings every pin it drives inside, and hold at either
+# corner stays at or above the lower of its value before and the hold margin.
+proc corner_means {} {
+  set means {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+    dict for {corner time} $corners { dict lappend means $corner $time }
+  }
+  return [dict map {corner times} $means { expr {1e12 * [tcl::mathop::+ {*}$times] / [llength $times]} }]
+}
+
+proc macro_worst {buffer means} {
+  set slow_worst -1e9
+  set fast_worst 1e9
+  foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+    if {[$iterm getIoType] ne "INPUT" || ![[[$iterm getInst] getMaster] isBlock]} continue
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set at [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] clk]
+    set slow_worst [expr {max($slow_worst, [dict get $means slow] - 1e12 * [dict get $at slow])}]
+    set fast_worst [expr {min($fast_worst, [dict get $means fast] - 1e12 * [dict get $at fast])}]
+  }
+  return [list $slow_worst $fast_worst]
+}
+
+set means [corner_means]
+set hold_floor [expr {min($hold_margin, $hold_before, $hold_slow_before)}]
+set sram_swaps 0
+foreach buffer [[ord::get_db_block] getInsts] {
+  if {![string match sram_clock_* [$buffer getName]]} continue
+  lassign [macro_worst $buffer $means] slow_worst fast_worst
+  if {$slow_worst <= 97.0 && $fast_worst >= 46.5} continue
+  set cell [get_cells [$buffer getName]]
+  set master [get_property $cell ref_name]
+  if {[string match *_ASAP7_75t_R $master]} {
+    set twin [string map {_ASAP7_75t_R _ASAP7_75t_L} $master]
+  } else {
+    set twin [string map {_ASAP7_75t_L _ASAP7_75t_R} $master]
+  }
+  replace_cell $cell [lindex [get_lib_cells */$twin] 0]
+  # timing is brought up to date by the path searches, before the arrivals
+  # at the macro's pins are read
+  lassign [worst min fast] hold_fast
+  lassign [worst min slow] hold_slow
+  lassign [macro_worst $buffer $means] new_slow new_fast
+  set verdict [format "%s %s to %s: %.1f / %.1f ps at SS / FF to %.1f / %.1f ps, hold %.1f / %.1f ps" \
+    [$buffer getName] $master $twin $slow_worst $fast_worst $new_slow $new_fast $hold_slow $hold_fast]
+  if {$new_slow <= 97.0 && $new_fast >= 46.5 && min($hold_fast, $hold_slow) >= $hold_floor} {
+    incr sram_swaps
+    note "SRAM clock: $verdict"
+  } else {
+    replace_cell $cell [lindex [get_lib_cells */$master] 0]
+    note "SRAM clock: $verdict, taken back"
+  }
+}
+note "SRAM clock: $sram_swaps buffers swapped"
+
+# ------------------------------------------------------------------------------
+# Setup
+# ------------------------------------------------------------------------------
 
 # Cells tried and refused are not tried again.
 set refused {}
@@ -151,7 +227,7 @@ note "slew: [llength [slew_violators]] pins over their limit after $slew_swaps s
 
 lassign [worst max slow] setup_after
 lassign [worst min fast] hold_after
-note [format "after %d setup and %d slew swaps: setup %.1f ps at SS, hold %.1f ps at FF" $swaps $slew_swaps $setup_after $hold_after]
+note [format "after %d SRAM clock, %d setup and %d slew swaps: setup %.1f ps at SS, hold %.1f ps at FF" $sram_swaps $swaps $slew_swaps $setup_after $hold_after]
 close $report
 
 write_stage
