@@ -22,3 +22,4 @@ run,netlist,stage,wns_ps,tns_ps,hold_ps,overflow_tiles,drc,area_um2,cells,record
 21,full RTL (tracker 16),sign-off at 058d39c (ECO stage with held routing; margins 5 ps hold and 0 ps setup),-25.8,-28.4,-2.8,0,0 router violations; 43 judged DRC; 167 routing markers; LVS clean,,82201,13_held_route_check.rst
 21,full RTL (tracker 16),sign-off at bf987ad (setup then hold repair at 15 and 10 ps; route check with its repair stopped on DRT-1231),-25.5,-28.8,0.5,0,0 router violations; 1975 checker markers; 321 judged DRC; 1075 routing markers; 1 LVS short,,82770,13_held_route_check.rst
 23,full RTL (tracker 16),sign-off of make signoff from a clean checkout of a4266eb (release 1.0),-25.5,-28.8,0.5,0,0 router violations; 1975 checker markers; 321 judged DRC; 1075 routing markers; 1 LVS short,,82770,14_release_run.rst
+21,full RTL (tracker 16),sign-off slack/clocks/drc/lvs of run 21 final database after threshold swaps (flow/threshold_swap.tcl),9.4,0.0,0.5,0,321 judged DRC; 1 LVS short (unchanged),,82770,15_threshold_swaps.rst

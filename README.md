@@ -142,7 +142,21 @@ Closed:
   sides, ECO budgets) and their fault cases pass, and sign-off's `frozen`
   (7 of 7), `equiv`, `bench`, `clocks` and hold pass.
 
-Open (each in `signoff/pending` with its figure and reason):
+Since release 1.0 (not yet in a `make signoff` run):
+- Threshold swaps on the routed database (`flow/threshold_swap.tcl`, the
+  base's last stage): SRAM clock buffers outside their window, the last
+  setup misses and slew drivers take their threshold twins, which change no
+  wire. On run 21's final database (the same as run 23's) two SRAM clock
+  buffers and four cells on the walk-cache path were swapped, and
+  sign-off's `slack` passed every setup and hold item in every mode and
+  corner (+9.4 ps at SS in func and capture, hold +0.5 ps at FF), `clocks`
+  passed, DRC and LVS found nothing new, and 2 of 26 SRAM pins stayed
+  outside their window (was 5) (`runs/15_threshold_swaps.rst`).
+- The routed-database ECO stage no longer repairs setup: its resizer timed
+  the nets that it changed without wires, and its clones caused the 8 slew
+  pins.
+
+Open (each in `signoff/pending` with its figure and reason, from run 23):
 - Routing, DRC and one LVS short: the held route's router does not check
   its new wires against held ones for corner spacing, end-of-line and
   spacing rules, and the route check's repair stops on DRT-1231 at a
