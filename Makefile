@@ -167,7 +167,7 @@ $(BUILD_DIR)/repaired.odb: $(BUILD_DIR)/repaired.key
 # buffers outside their window, the last setup misses and slew misses
 # (flow/threshold_swap.tcl). The database is extracted in a session of its
 # own, as in the ECO stage, and the swaps read the SPEF.
-SWAP_SETTINGS := $(SWAP_SETUP_MARGIN) $(SWAP_HOLD_MARGIN) $(SWAP_ROUNDS)
+SWAP_SETTINGS := $(SWAP_SETUP_MARGIN) $(SWAP_HOLD_MARGIN) $(SWAP_HOLD_TARGET) $(SWAP_ROUNDS)
 
 $(eval $(call content_key,final,$(BUILD_DIR)/repaired.odb flow/threshold_swap.tcl flow/common.tcl scripts/extraction.tcl $(SDC_FILES),$(PLACE_SETTINGS) $(SWAP_SETTINGS)))
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/final.key

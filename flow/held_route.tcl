@@ -11,6 +11,35 @@
 # wires are therefore held as special wiring, without guides, while the
 # router runs, and get both back after.
 
+# The path iterator hides the router's patches (RECT in the DEF: minimum
+# area and end-of-line fills at a point of the wire), so they are decoded
+# here: each is the last point plus four offsets, on the decoder's current
+# layer. Held without them, they were invisible to the ECO's router, which
+# drew new wires against them: runs 21, 23 and 24's LVS short on M4 at
+# (89.80, 102.49) um is a new wire of one rotator clock leaf against the
+# patch (89.724 to 89.805 um) at the end of a held one.
+proc wire_patches {wire} {
+  set patches {}
+  set decoder [odb::new_dbWireDecoder]
+  $decoder begin $wire
+  set last -1
+  while {1} {
+    set opcode [$decoder next]
+    if {$opcode == $::odb::dbWireDecoder_END_DECODE} break
+    if {$opcode == $::odb::dbWireDecoder_POINT || $opcode == $::odb::dbWireDecoder_POINT_EXT} {
+      set last [$decoder getJunctionId]
+    } elseif {$opcode == $::odb::dbWireDecoder_RECT} {
+      if {$last < 0} { utl::error FLW 131 "patch without a point on [[$wire getNet] getName]" }
+      set id [$decoder getJunctionId]
+      lassign [$wire getCoord $last] x y
+      lassign [lmap i {0 1 2 3} { $wire getData [expr {$id + $i}] }] dx0 dy0 dx1 dy1
+      lappend patches [list [$decoder getLayer] [expr {$x + $dx0}] [expr {$y + $dy0}] [expr {$x + $dx1}] [expr {$y + $dy1}]]
+    }
+  }
+  odb::delete_dbWireDecoder $decoder
+  return $patches
+}
+
 # The base router's access points go first, because the router crashed
 # writing its own over them. Nets named in keep (a dict) stay as they are.
 # Returns what release_routed_nets needs.
@@ -41,6 +70,9 @@ proc hold_routed_nets {{keep {}}} {
           odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
         }
       }
+    }
+    foreach patch [wire_patches $wire] {
+      odb::dbSBox_create $swire {*}$patch NONE
     }
     set guides {}
     foreach guide [$net getGuides] {
@@ -74,9 +106,9 @@ proc release_routed_nets {held} {
   }
 }
 
-# Routed nets, other than those of the pins themselves, whose wires on M2,
-# or vias down to M1 or M2, come within 50 nm of a pin of the given
-# instances. The legalizer puts moved and added cells under such wires, and
+# Routed nets, other than those of the pins themselves, whose wires or
+# patches on M2, or vias down to M1 or M2, come within 50 nm of a pin of
+# the given instances. The legalizer puts moved and added cells under such wires, and
 # with those wires held the router left shorts at their pins (8 in the I/O
 # ECO on run 19's base).
 proc nets_over_pins {insts} {
@@ -132,6 +164,22 @@ proc nets_over_pins {insts} {
           }
         }
       }
+    }
+    # the router's patches on M2 too, which the path iterator skips
+    foreach patch [expr {$hit ? {} : [wire_patches $wire]}] {
+      lassign $patch layer x0 y0 x1 y1
+      if {$layer ne $m2} continue
+      for {set bin [expr {$x0 / 1000}]} {!$hit && $bin <= $x1 / 1000} {incr bin} {
+        if {![dict exists $bins $bin]} continue
+        foreach pin [dict get $bins $bin] {
+          lassign $pin a b c d owner
+          if {$owner ne $net && $x0 < $c && $x1 > $a && $y0 < $d && $y1 > $b} {
+            set hit 1
+            break
+          }
+        }
+      }
+      if {$hit} break
     }
     if {$hit} { lappend found $net }
   }

@@ -185,12 +185,15 @@ export ECO_ROUTE_ITERATIONS = 10
 
 # Threshold swaps on the repaired database (flow/threshold_swap.tcl): setup
 # margin at SS and hold margin in ps on its extraction, which equals
-# sign-off's (run 21: -25.53 ps on the walk-cache path by both), and the
-# most setup swaps. On run 21's final database two SRAM clock buffers and
-# four cells on the walk-cache path were swapped: setup from -25.5 to
-# +9.4 ps at SS, hold at FF unchanged at +0.5 ps.
+# sign-off's (run 21: -25.53 ps on the walk-cache path by both; run 24:
+# +5.1 ps by both), the hold target of the hold swaps, and the most swaps
+# tried for setup and for hold. On run 24's repaired database two SRAM
+# clock buffers, five cells on the walk-cache path and four registers were
+# swapped: setup from -24.4 to +5.1 ps at SS, hold from +0.6 to +2.4 ps at
+# FF.
 export SWAP_SETUP_MARGIN    = 5
 export SWAP_HOLD_MARGIN     = 5
+export SWAP_HOLD_TARGET     = 2
 export SWAP_ROUNDS          = 200
 
 # ------------------------------------------------------------------------------
