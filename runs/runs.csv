@@ -23,3 +23,7 @@ run,netlist,stage,wns_ps,tns_ps,hold_ps,overflow_tiles,drc,area_um2,cells,record
 21,full RTL (tracker 16),sign-off at bf987ad (setup then hold repair at 15 and 10 ps; route check with its repair stopped on DRT-1231),-25.5,-28.8,0.5,0,0 router violations; 1975 checker markers; 321 judged DRC; 1075 routing markers; 1 LVS short,,82770,13_held_route_check.rst
 23,full RTL (tracker 16),sign-off of make signoff from a clean checkout of a4266eb (release 1.0),-25.5,-28.8,0.5,0,0 router violations; 1975 checker markers; 321 judged DRC; 1075 routing markers; 1 LVS short,,82770,14_release_run.rst
 21,full RTL (tracker 16),sign-off slack/clocks/drc/lvs of run 21 final database after threshold swaps (flow/threshold_swap.tcl),9.4,0.0,0.5,0,321 judged DRC; 1 LVS short (unchanged),,82770,15_threshold_swaps.rst
+24,full RTL (tracker 16),"sign-off slack, electrical, lvs and clocks of 1089275's flow from run 23's routed database (ECO stage without setup repair, threshold swaps)",5.1,0.0,0.6,0,0 router violations; 1953 checker markers; 1 LVS short,,,16_patches_and_hold_swaps.rst
+25,full RTL (tracker 16),make signoff from a clean checkout of 1089275 stopped by hand in detailed routing,,,,,,,,16_patches_and_hold_swaps.rst
+26,full RTL (tracker 16),"sign-off of make signoff at c8ad3b6 from run 23's routed database (held patches, hold swaps; stopped at the I/O ECO)",5.2,0.0,2.4,0,18 router violations; 1681 checker markers; 297 judged DRC; 795 routing markers; LVS clean,,82766,16_patches_and_hold_swaps.rst
+27,full RTL (tracker 16),"sign-off slack, electrical, lvs, drc and clocks of c8ad3b6's flow with ECO_HOLD_MARGIN=0 from run 23's routed database (trial)",5.7,0.0,-2.5,0,1 router violation; 959 checker markers; 6 judged DRC; LVS clean,,82146,16_patches_and_hold_swaps.rst

@@ -21,59 +21,63 @@ the upper layers cross them.
 
 The table gives each target against its measured figure and the run that
 produced it. Figures come from commit `8aa58dc` (RTL and bench) and from
-run 23 (`runs/14_release_run.rst`), the run of release 1.0: a clean checkout
-of commit `a4266eb` with an empty build folder, built and signed off by
-`make signoff NUM_CORES=12` in one sitting (312 minutes, sign-off on 10
-jobs), then `make views check-views`. Its figures equal run 21's at commit
-`bf987ad` (record 13) in every place where both were read. Paths and power
-that touch the SRAMs rest on their typical-only views and are estimates.
-Nothing is signed off: sign-off's verdict was SIGNOFF OPEN for both
-revisions, every miss standing in `signoff/pending`. The ECO revision
-`xce_eco` is given after the table.
+run 26 (`runs/16_patches_and_hold_swaps.rst`): `make signoff
+NUM_CORES=12` at commit `c8ad3b6` in the build folder of run 23, the clean
+run of release 1.0 (record 14), whose databases from synthesis to detailed
+routing have the content keys of this flow and were reused; the ECO stage,
+route check and repair, threshold swaps, GDS, the base's sign-off and every
+own check ran. Run 26 was stopped by hand at the I/O ECO after the base's
+verdict, so the ECO revision's figures below are still run 23's. No clean
+`make signoff` has run since release 1.0. Paths and power that touch the
+SRAMs rest on their typical-only views and are estimates. Nothing is
+signed off: sign-off's verdict for `xce` was SIGNOFF OPEN, every miss
+standing in `signoff/pending`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Lines per cycle on TLB hits (`bench_lines_per_cycle`) | >= 0.993 | 0.9991 | `test=workload`, latency 16 = depth |
 | Hit latency, sequencer to AR (`bench_hit_latency_cycles`) | <= 5 | 5 | `test=workload` |
 | Walk step, PTE to next PTE read (`bench_walk_step_cycles`) | <= 6 | 5 | `test=walks` |
-| Read tracker depths 32 and 48 at latency = depth | >= 0.993 | 0.9991 at both | `make depths`, run 23 |
-| Coverage, lines and branches | >= 90% | 100% of lines, 99.3% of branches | sign-off, run 23 |
-| Mutants | 26/30 and 14/20 | 30/30 and 19/20 | sign-off, run 23 |
-| Setup slack, every mode and corner | >= 0 | -25.5 ps at SS in func and capture (3 endpoints, TNS -28.8 ps, addresses of `u_xlate_src.u_walk_cache.u_ram`); +213.8 ps at TT, +253.3 ps at FF | sign-off, run 23 (open) |
-| Hold slack, every mode and corner | >= 0 | +0.5 ps at FF, +1.9 ps at SS, +3.5 ps at TT | sign-off, run 23 |
-| Clock-pin slew at TT | <= 60 ps | within the limit at every clock pin | sign-off `clocks`, run 23 |
-| Port registers against the mean clock arrival | 5% of the period (58.8 ps) | -35.8 to +54.9 ps at SS | sign-off and `scripts/port_clock.tcl`, run 23 |
-| SRAM clock advance (R8) | 45 to 100 ps | 5 of 26 pins outside: 102.8 to 104.4 ps at SS (slice 6, `u_xlate_dst` way 3), 41.3 to 41.4 ps at FF (slice 4) | `scripts/sram_clock_advance.tcl`, run 23 (open) |
-| Interface slack, base budgets (AXI in, out; command; completion) | >= 0 | +134.6, +188.5; +163.4; +175.3 ps | `scripts/port_slack.tcl`, run 23 |
-| Interface slack, ECO budgets | >= 0 | +16.6, +70.5; +43.4; +55.3 ps | `scripts/port_slack.tcl`, run 23 |
-| Global route overflow | 0 | 0 (20.9% of the tracks used) | run 23 |
-| Detailed routing | no violation | router: 0 after the ECO stage's seventh pass; its own checker: 1,975 markers; sign-off's routing check: 1,075 markers | run 23 (open) |
-| DRC | no class beyond a stock block's | 61 M2 and 240 M3 corner-to-corner, 20 M4 spacing errors | sign-off, run 23 (open) |
-| LVS | clean | 1 short between two rotator entry clock nets | sign-off, run 23 (open) |
-| Antennas | clean | clean (the kit has no antenna rules) | sign-off, run 23 |
-| Electrical (slew, capacitance) | Liberty and SDC limits | slew up to 0.379 ns at 8 pins (limit 0.32), at inputs of cells that setup repair cloned | sign-off, run 23 (open) |
-| Netlist structure | no multiple drivers | none | sign-off, run 23 |
-| Power, workload | reported | not run: the command refuses the locked `macro_mw`; 100.7 mW on the IR basis by `make ir-drop` (standard cells 32.9, macros 67.8; estimate) | run 23 |
-| Static IR drop | <= 2% | not run by the command; 1.46% VDD (9.21 mV at 237.7, 167.7 um), 1.44% VSS by `make ir-drop` (estimate) | run 23 |
-| Utilization (cells, taps and macros over the core) | 52% +- 2 | 51.9% | `scripts/cell_mix.tcl`, run 23 |
-| Outline | 340.2 x 170.1 um | 340.2 x 170.1 um (57,868 um2) | goal, run 23 |
-| Standard cells | about 67,000 after synthesis (ceiling 100,000) | 67,228 after synthesis, 82,770 placed | sign-off and `scripts/cell_mix.tcl`, run 23 |
-| Hold cells | reported | 9,350 (8,722 from global route, 628 from the ECO stage) | ECO stage report, run 23 |
-| SLVT share | <= 32% | 0% | `scripts/cell_mix.tcl`, run 23 |
-| Scan chains | 16, balanced | 15 x 1,154 to 1,155 on `clk`, 200 on `apb_pclk`; all 16 shift through | `scripts/scan_shift.sh`, run 23 |
-| Netlist checks (gatesim, equiv, rtl, crossings) | pass | pass | sign-off, run 23 |
+| Read tracker depths 32 and 48 at latency = depth | >= 0.993 | 0.9991 at both | `make depths`, run 26 |
+| Coverage, lines and branches | >= 90% | 100% of lines, 99.3% of branches | sign-off, run 26 |
+| Mutants | 26/30 and 14/20 | 30/30 and 19/20 | sign-off, run 26 |
+| Setup slack, every mode and corner | >= 0 | +5.2 ps at SS in func and capture (after four threshold swaps on the walk-cache address path); +215.7 ps at TT, +254.6 ps at FF; shift +525.2 ps at SS | sign-off, run 26 |
+| Hold slack, every mode and corner | >= 0 | +2.4 ps at FF, +3.6 ps at SS, +4.4 ps at TT, in every mode | sign-off, run 26 |
+| Clock-pin slew at TT | <= 60 ps | within the limit at every clock pin | sign-off `clocks`, run 26 |
+| Port registers against the mean clock arrival | 5% of the period (58.8 ps) | -29.7 to +58.0 ps at SS, -18.2 to +52.2 ps at FF | sign-off and `scripts/port_clock.tcl`, run 26 |
+| SRAM clock advance (R8) | 45 to 100 ps | 2 of 26 pins outside: 42.6 and 42.7 ps at FF (slice 4); 55.1 to 97.0 ps at SS over all 26 | `scripts/sram_clock_advance.tcl`, run 26 (open) |
+| Interface slack, base budgets (AXI in, out; command; completion) | >= 0 | +115.7, +186.5; +163.5; +175.3 ps | `scripts/port_slack.tcl`, run 26 |
+| Interface slack, ECO budgets | >= 0 for the ECO | -2.3, +68.5; +43.5; +55.3 ps (AXI in: `m_axi_wready` through a hold cell of the ECO stage) | `scripts/port_slack.tcl`, run 26 (open for the ECO) |
+| Global route overflow | 0 | 0 (20.9% of the tracks used) | run 23, reused by run 26 |
+| Detailed routing | no violation | router: 18 after the ECO stage's eleventh pass (14 end-of-line keep-out, 4 spacing); its own checker: 1,681 markers; sign-off's routing check: 795 markers (785 corner spacing) | run 26 (open) |
+| DRC | no class beyond a stock block's | 89 M2 and 208 M3 corner-to-corner errors (M2.S.6, M3.S.6), which stock blocks do not have | sign-off, run 26 (open) |
+| LVS | clean | clean | sign-off, run 26 |
+| Antennas | clean | clean (the kit has no antenna rules) | sign-off, run 26 |
+| Electrical (slew, capacitance) | Liberty and SDC limits | pass | sign-off, run 26 |
+| Netlist structure | no multiple drivers | none | sign-off, run 26 |
+| Power, workload | reported | not run: the command refuses the locked `macro_mw`; 100.7 mW on the IR basis by `make ir-drop` (standard cells 32.9, macros 67.8; estimate) | run 26 |
+| Static IR drop | <= 2% | not run by the command; 1.46% VDD (9.21 mV at 237.7, 167.7 um), 1.44% VSS by `make ir-drop` (estimate) | run 26 |
+| Utilization (cells, taps and macros over the core) | 52% +- 2 | 51.9% | `scripts/cell_mix.tcl`, run 26 |
+| Outline | 340.2 x 170.1 um | 340.2 x 170.1 um (57,868 um2) | goal, run 26 |
+| Standard cells | about 67,000 after synthesis (ceiling 100,000) | 67,228 after synthesis, 82,766 in the final database | sign-off and `scripts/cell_mix.tcl`, run 26 |
+| Hold cells | reported | 9,348 (8,722 from global route, 626 from the ECO stage); 4 registers took their regular-threshold twin for hold | ECO stage and threshold-swap reports, run 26 |
+| SLVT share | <= 32% | 0% | `scripts/cell_mix.tcl`, run 26 |
+| Scan chains | 16, balanced | 15 x 1,154 to 1,155 on `clk`, 200 on `apb_pclk`; all 16 shift through | `scripts/scan_shift.sh`, run 26 |
+| Netlist checks (gatesim, equiv, rtl, crossings) | pass | pass | sign-off, run 26 |
 
-Run 21's sign-off at commit `058d39c`, before the ECO stage's margins and
-route check (record 13), read setup -25.8 ps at SS, hold -2.8 ps at FF, one
-port register 0.1 ps over its 58.8 ps, 43 deck errors, 167 routing markers,
-and no electrical, LVS or structure miss. The margins cleared hold and the
-port register, but the setup repair's clones broke the slew limit at 8
-pins, the four times larger reroute drew more corner-spacing errors against
-the held wires, and setup at SS did not move.
+Against run 23 (release 1.0) on the same routed database, run 26 turned
+setup at SS from -25.5 to +5.2 ps and hold at FF from +0.5 to +2.4 ps by
+threshold swaps after routing, cleared the 8 slew pins by dropping the ECO
+stage's setup repair, and lost the LVS short and the 20 M4 spacing
+errors once the held wires kept the router's patches; 297 deck errors
+(was 321) and 795 routing markers (was 1,075) remain, nearly all corner
+spacing. Of the 832 corner-spacing markers of the router's own checker
+on run 26's ECO stage, 728 lie between a net that the stage routed and a
+held one, 629 of them at a patch that the stage's router drew.
 
 The ECO revision `xce_eco` (command and completion links on the south
 edge, ECO budgets), built and signed off inside run 23's `make signoff` on
-its routed base:
+release 1.0's routed base; it has not been built on run 26's base:
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -128,57 +132,60 @@ Closed:
   without overflow, detailed routing, fill and the GDS.
 - Release 1.0: `make signoff` from a clean checkout in one sitting (run 23,
   commit `a4266eb`, 312 minutes on 12 threads), the whole sign-off of both
-  revisions with `--record` (`runs/signoff.csv`), every own check, and the
-  hand-off views of both revisions (`make views check-views`). Sign-off's
-  verdict is SIGNOFF OPEN for both: every miss stands on the pending list.
-  Setup at TT and FF, hold in every mode and corner, clock-pin slew,
-  port-register skew, structure, the netlist checks (equiv, rtl, gatesim,
-  crossings), placement, grid, macros, constraints and antennas pass; all 16
-  scan chains shift through; the own IR check reads 1.46% (estimate).
+  revisions with `--record`, every own check, and the hand-off views of both
+  revisions (`make views check-views`); SIGNOFF OPEN for both, every miss
+  on the pending list (record 14).
+- Setup and hold in every mode and corner, electrical limits and LVS, by
+  run 26 (record 16): threshold swaps after routing
+  (`flow/threshold_swap.tcl`, the base's last stage, which changes no
+  wire) close setup at SS (+5.2 ps), move two SRAM clock buffers into
+  their window and raise hold at FF to +2.4 ps by swapping four launching
+  registers to their regular-threshold twins; the ECO stage no longer
+  repairs setup (its clones had broken the slew limit); the held wires of
+  the ECO stage keep the router's patches (`flow/held_route.tcl`), which
+  the wire path iterator had hidden from the router, and the LVS short and
+  the M4 spacing errors went with them. Clocks, structure, the netlist
+  checks (equiv, rtl, gatesim, crossings), placement, grid, macros,
+  constraints and antennas pass; all 16 scan chains shift through; the own
+  IR check reads 1.46% (estimate).
 - The routed-database ECO stage routes only the nets that it changed, with
-  the others held (`flow/held_route.tcl`), in minutes instead of a whole-die
-  route; the I/O ECO routes the same way.
-- The I/O ECO revision `xce_eco`: its own checks (change count 0.44%, pin
-  sides, ECO budgets) and their fault cases pass, and sign-off's `frozen`
-  (7 of 7), `equiv`, `bench`, `clocks` and hold pass.
+  the others held, in minutes instead of a whole-die route; the I/O ECO
+  routes the same way.
+- The I/O ECO revision `xce_eco` on release 1.0's base: its own checks
+  (change count 0.44%, pin sides, ECO budgets) and their fault cases pass,
+  and sign-off's `frozen` (7 of 7), `equiv`, `bench`, `clocks` and hold
+  pass (run 23).
 
-Since release 1.0 (not yet in a `make signoff` run):
-- Threshold swaps on the routed database (`flow/threshold_swap.tcl`, the
-  base's last stage): SRAM clock buffers outside their window, the last
-  setup misses and slew drivers take their threshold twins, which change no
-  wire. On run 21's final database (the same as run 23's) two SRAM clock
-  buffers and four cells on the walk-cache path were swapped, and
-  sign-off's `slack` passed every setup and hold item in every mode and
-  corner (+9.4 ps at SS in func and capture, hold +0.5 ps at FF), `clocks`
-  passed, DRC and LVS found nothing new, and 2 of 26 SRAM pins stayed
-  outside their window (was 5) (`runs/15_threshold_swaps.rst`).
-- The routed-database ECO stage no longer repairs setup: its resizer timed
-  the nets that it changed without wires, and its clones caused the 8 slew
-  pins.
-
-Open (each in `signoff/pending` with its figure and reason, from run 23):
-- Routing, DRC and one LVS short: the held route's router does not check
-  its new wires against held ones for corner spacing, end-of-line and
-  spacing rules, and the route check's repair stops on DRT-1231 at a
-  rotator scan-enable pin (records 13 and 14).
-- Setup at SS into the source walk cache's address (-25.5 ps). The flow's
-  timer on sign-off's parasitics reads the same -25.53 ps; the ECO stage's
-  resizer read +15.4 ps after its setup repair because it timed the nets
-  that it changed without wires (EST-0027).
-- Slew at 8 inputs of gates that the ECO stage's setup repair cloned.
-- SRAM clock advance: 5 of 26 pins outside the window after the ECO stage's
-  tap moves.
+Open (each in `signoff/pending` with its figure and reason, from run 26):
+- Routing and DRC: 89 M2 and 208 M3 corner-to-corner errors and 795
+  routing markers, nearly all corner spacing between the ECO stage's new
+  wires or patches and held wires, which its router does not check for
+  that rule; the route check's repair stops on DRT-1231 at a register pin
+  that the router finds no access point for. Run 27 tried the
+  stage's hold margin at 0 ps with the hold swaps after routing: 350 nets
+  routed instead of 3,901, the repair route ran to its end, LVS stayed
+  clean and the deck's errors fell from 297 to 6 (M3.S.6), but four paths
+  from AXI data inputs missed hold by up to 2.5 ps at FF, which no swap
+  reaches (their cells are regular-threshold already). The margin stays
+  at 10 ps in the flow until a value between the two has run.
+- SRAM clock advance: slice 4 at 42.6 and 42.7 ps at FF (2 of 26 pins),
+  left early by the ECO stage's tap move of slice 5 onto the buffer above
+  slice 4's tap; its buffer is low-threshold already, so no swap reaches it.
 - Power and IR drop: the command refuses the locked `macro_mw` entry of
-  0.0 mW for the 64x64 slices (signoff 1.6d, tried again on run 21's
-  database), so neither runs; `make ir-drop` (`scripts/ir_drop.tcl`) stands
-  in on the limits' basis and is an estimate. Before its refusal the
-  command wrote its per-instance power for run 19: each 256x128 at 2.417 to
-  2.421 mW of Liberty power (3.017 to 3.021 mW on the IR basis, none under
-  3.0 mW), each 64x64 at 4.71 to 4.79 mW, 76.4 mW in all at SS for the
-  workload.
-- The ECO revision `xce_eco` carries the base's misses (setup at SS, slew,
-  the LVS short) and 33 more deck errors and 117 more routing markers at
-  its new wires against held ones.
+  0.0 mW for the 64x64 slices (signoff 1.6d, tried again in run 26), so
+  neither runs; `make ir-drop` (`scripts/ir_drop.tcl`) stands in on the
+  limits' basis and is an estimate. Before its refusal the command wrote its
+  per-instance power for run 19: each 256x128 at 2.417 to 2.421 mW of
+  Liberty power (3.017 to 3.021 mW on the IR basis, none under 3.0 mW),
+  each 64x64 at 4.71 to 4.79 mW, 76.4 mW in all at SS for the workload.
+- The ECO revision has not been built on the current flow. On run 26's base
+  the AXI inputs read -2.3 ps against the ECO budgets at SS
+  (`m_axi_wready` through a hold cell of the ECO stage), so it would miss
+  setup there; its pending rows for routing, DRC, power and IR follow the
+  base's.
+- No clean `make signoff` has run since release 1.0: run 25, a clean
+  checkout of commit `1089275`, was stopped in detailed routing to give
+  the machine to the patch trial (record 16).
 
 The RTL and the testbench's checks of it are frozen at commit `641f4a4`
 (specification, section 1); a later RTL change names its reason in its
