@@ -179,8 +179,14 @@ export FILL_CELLS        = $(foreach vt,$(VT_TAGS),FILLERxp5_ASAP7_75t_$(vt) FIL
 # Routed-database ECO (flow/route_eco.tcl): hold margin in ps on the flow's
 # extraction, and the last pass of its detailed routing. Run 21 at a 5 ps
 # hold margin read hold -2.8 ps at FF (4 endpoints) at sign-off, and at
-# 10 ps +0.5 ps.
-export ECO_HOLD_MARGIN      = 10
+# 10 ps +0.5 ps. With the hold swaps after it, run 26 at 10 ps added 626
+# hold cells and routed 3,901 nets again, and sign-off found 297 DRC errors
+# between those new wires and held ones; run 27 at 0 ps added 6, routed
+# 350 nets again and left 6 DRC errors, but missed hold by 2.5 ps at FF on
+# four AXI data inputs whose cells no swap reaches (the stage's estimated
+# wires read them over 0 ps). 5 ps covers that gap twice with fewer changed
+# nets than 10 ps (run 21 at 5 ps: 60 hold cells, 654 nets).
+export ECO_HOLD_MARGIN      = 5
 export ECO_ROUTE_ITERATIONS = 10
 
 # Threshold swaps on the repaired database (flow/threshold_swap.tcl): setup
