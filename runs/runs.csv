@@ -27,3 +27,5 @@ run,netlist,stage,wns_ps,tns_ps,hold_ps,overflow_tiles,drc,area_um2,cells,record
 25,full RTL (tracker 16),make signoff from a clean checkout of 1089275 stopped by hand in detailed routing,,,,,,,,16_patches_and_hold_swaps.rst
 26,full RTL (tracker 16),"sign-off of make signoff at c8ad3b6 from run 23's routed database (held patches, hold swaps; stopped at the I/O ECO)",5.2,0.0,2.4,0,18 router violations; 1681 checker markers; 297 judged DRC; 795 routing markers; LVS clean,,82766,16_patches_and_hold_swaps.rst
 27,full RTL (tracker 16),"sign-off slack, electrical, lvs, drc and clocks of c8ad3b6's flow with ECO_HOLD_MARGIN=0 from run 23's routed database (trial)",5.7,0.0,-2.5,0,1 router violation; 959 checker markers; 6 judged DRC; LVS clean,,82146,16_patches_and_hold_swaps.rst
+28,full RTL (tracker 16),"sign-off slack, electrical, lvs, drc, routing, clocks and structure of 924c072's flow (ECO hold margin 5 ps) from run 23's routed database",5.7,0.0,1.8,0,0 router violations after the ECO stage and 4 after the repair route; 1010 checker markers; 8 judged DRC; 32 routing markers; LVS clean,,82200,17_hold_margin_and_clean_run.rst
+29,full RTL (tracker 16),"sign-off of make signoff NUM_CORES=12 from a clean checkout of 924c072 (pending list of ef57133; stopped by hand in sign-off's clocks check, no verdict)",5.7,0.0,1.8,0,0 router violations after the ECO stage and 4 after the repair route; 1010 checker markers; 8 judged DRC; 32 routing markers; LVS clean,,82200,17_hold_margin_and_clean_run.rst

@@ -21,63 +21,70 @@ the upper layers cross them.
 
 The table gives each target against its measured figure and the run that
 produced it. Figures come from commit `8aa58dc` (RTL and bench) and from
-run 26 (`runs/16_patches_and_hold_swaps.rst`): `make signoff
-NUM_CORES=12` at commit `c8ad3b6` in the build folder of run 23, the clean
-run of release 1.0 (record 14), whose databases from synthesis to detailed
-routing have the content keys of this flow and were reused; the ECO stage,
-route check and repair, threshold swaps, GDS, the base's sign-off and every
-own check ran. Run 26 was stopped by hand at the I/O ECO after the base's
-verdict, so the ECO revision's figures below are still run 23's. No clean
-`make signoff` has run since release 1.0. Paths and power that touch the
-SRAMs rest on their typical-only views and are estimates. Nothing is
-signed off: sign-off's verdict for `xce` was SIGNOFF OPEN, every miss
-standing in `signoff/pending`.
+run 29 (`runs/17_hold_margin_and_clean_run.rst`): `make signoff
+NUM_CORES=12` from a clean checkout of commit `924c072` with an empty
+build folder, in one sitting, with the pending list of `ef57133` merged
+into the checkout before its sign-off (the list is read by no stage).
+Run 29 was stopped by hand at 12:20, 354 minutes in, while sign-off's
+`clocks` check was in its last mode and corner, to land within its working
+session: every other check and every own check had ended, but sign-off wrote
+no verdict and no `--record`, so the `xce` rows of `runs/signoff.csv` are
+still run 26's, the clock figures below are run 28's on a byte-identical
+final database, and the ECO revision's figures are still run 23's. Paths and power that touch the SRAMs rest on their typical-only
+views and are estimates. Nothing is signed off: sign-off's verdict for
+`xce` in run 28 (slack, electrical, LVS, DRC, routing, clocks, structure
+on the same database) and run 29 (all but `clocks`) has every miss on a
+pending row: routing, DRC, clocks (port skew), power and IR, and the own
+checks `sram_clock` and `port_clock`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Lines per cycle on TLB hits (`bench_lines_per_cycle`) | >= 0.993 | 0.9991 | `test=workload`, latency 16 = depth |
 | Hit latency, sequencer to AR (`bench_hit_latency_cycles`) | <= 5 | 5 | `test=workload` |
 | Walk step, PTE to next PTE read (`bench_walk_step_cycles`) | <= 6 | 5 | `test=walks` |
-| Read tracker depths 32 and 48 at latency = depth | >= 0.993 | 0.9991 at both | `make depths`, run 26 |
-| Coverage, lines and branches | >= 90% | 100% of lines, 99.3% of branches | sign-off, run 26 |
-| Mutants | 26/30 and 14/20 | 30/30 and 19/20 | sign-off, run 26 |
-| Setup slack, every mode and corner | >= 0 | +5.2 ps at SS in func and capture (after four threshold swaps on the walk-cache address path); +215.7 ps at TT, +254.6 ps at FF; shift +525.2 ps at SS | sign-off, run 26 |
-| Hold slack, every mode and corner | >= 0 | +2.4 ps at FF, +3.6 ps at SS, +4.4 ps at TT, in every mode | sign-off, run 26 |
-| Clock-pin slew at TT | <= 60 ps | within the limit at every clock pin | sign-off `clocks`, run 26 |
-| Port registers against the mean clock arrival | 5% of the period (58.8 ps) | -29.7 to +58.0 ps at SS, -18.2 to +52.2 ps at FF | sign-off and `scripts/port_clock.tcl`, run 26 |
-| SRAM clock advance (R8) | 45 to 100 ps | 2 of 26 pins outside: 42.6 and 42.7 ps at FF (slice 4); 55.1 to 97.0 ps at SS over all 26 | `scripts/sram_clock_advance.tcl`, run 26 (open) |
-| Interface slack, base budgets (AXI in, out; command; completion) | >= 0 | +115.7, +186.5; +163.5; +175.3 ps | `scripts/port_slack.tcl`, run 26 |
-| Interface slack, ECO budgets | >= 0 for the ECO | -2.3, +68.5; +43.5; +55.3 ps (AXI in: `m_axi_wready` through a hold cell of the ECO stage) | `scripts/port_slack.tcl`, run 26 (open for the ECO) |
-| Global route overflow | 0 | 0 (20.9% of the tracks used) | run 23, reused by run 26 |
-| Detailed routing | no violation | router: 18 after the ECO stage's eleventh pass (14 end-of-line keep-out, 4 spacing); its own checker: 1,681 markers; sign-off's routing check: 795 markers (785 corner spacing) | run 26 (open) |
-| DRC | no class beyond a stock block's | 89 M2 and 208 M3 corner-to-corner errors (M2.S.6, M3.S.6), which stock blocks do not have | sign-off, run 26 (open) |
-| LVS | clean | clean | sign-off, run 26 |
-| Antennas | clean | clean (the kit has no antenna rules) | sign-off, run 26 |
-| Electrical (slew, capacitance) | Liberty and SDC limits | pass | sign-off, run 26 |
-| Netlist structure | no multiple drivers | none | sign-off, run 26 |
-| Power, workload | reported | not run: the command refuses the locked `macro_mw`; 100.7 mW on the IR basis by `make ir-drop` (standard cells 32.9, macros 67.8; estimate) | run 26 |
-| Static IR drop | <= 2% | not run by the command; 1.46% VDD (9.21 mV at 237.7, 167.7 um), 1.44% VSS by `make ir-drop` (estimate) | run 26 |
-| Utilization (cells, taps and macros over the core) | 52% +- 2 | 51.9% | `scripts/cell_mix.tcl`, run 26 |
-| Outline | 340.2 x 170.1 um | 340.2 x 170.1 um (57,868 um2) | goal, run 26 |
-| Standard cells | about 67,000 after synthesis (ceiling 100,000) | 67,228 after synthesis, 82,766 in the final database | sign-off and `scripts/cell_mix.tcl`, run 26 |
-| Hold cells | reported | 9,348 (8,722 from global route, 626 from the ECO stage); 4 registers took their regular-threshold twin for hold | ECO stage and threshold-swap reports, run 26 |
-| SLVT share | <= 32% | 0% | `scripts/cell_mix.tcl`, run 26 |
-| Scan chains | 16, balanced | 15 x 1,154 to 1,155 on `clk`, 200 on `apb_pclk`; all 16 shift through | `scripts/scan_shift.sh`, run 26 |
-| Netlist checks (gatesim, equiv, rtl, crossings) | pass | pass | sign-off, run 26 |
+| Read tracker depths 32 and 48 at latency = depth | >= 0.993 | 0.9991 at both | `make depths`, run 29 |
+| Coverage, lines and branches | >= 90% | 100% of lines, 99.3% of branches | sign-off, run 29 |
+| Mutants | 26/30 and 14/20 | 30/30 and 19/20 | sign-off, run 29 |
+| Setup slack, every mode and corner | >= 0 | +5.7 ps at SS in func and capture (after three threshold swaps on the walk-cache address path); +216.6 ps at TT, +254.9 ps at FF; shift +523.0 ps at SS | sign-off, run 29 |
+| Hold slack, every mode and corner | >= 0 | +1.8 ps at FF, +6.0 ps at TT, +10.6 ps at SS, in every mode | sign-off, run 29 |
+| Clock-pin slew at TT | <= 60 ps | within the limit at every clock pin | sign-off `clocks`, run 28 (same database bytes as run 29) |
+| Port registers against the mean clock arrival | 5% of the period (58.8 ps) | -29.6 to +58.9 ps at SS (one register over: `u_datapath.u_axi_rd.buffer_wdata[147]`), -18.2 to +52.7 ps at FF | sign-off `clocks`, run 28, and `scripts/port_clock.tcl`, run 29 (open) |
+| SRAM clock advance (R8) | 45 to 100 ps | 2 of 26 pins outside: 42.4 and 42.3 ps at FF (slice 4); 54.8 to 97.1 ps at SS over all 26 | `scripts/sram_clock_advance.tcl`, run 29 (open) |
+| Interface slack, base budgets (AXI in, out; command in, out; completion in, out) | >= 0 | +121.1, +185.4; +164.3, +491.0; +174.6, +423.0 ps | `scripts/port_slack.tcl`, run 29 |
+| Interface slack, ECO budgets | >= 0 for the ECO | +3.1, +67.4; +44.3, +371.0; +54.6, +303.0 ps | `scripts/port_slack.tcl`, run 29 |
+| Global route overflow | 0 | 0 (20.9% of the tracks used) | run 29 |
+| Detailed routing | no violation | router: 0 after the ECO stage's sixth pass, 4 after the repair route; its own checker: 1,010 markers; sign-off's routing check: 32 corner-spacing markers (8 M2, 24 M3) | run 29 (open) |
+| DRC | no class beyond a stock block's | 8 M3 corner-to-corner errors (M3.S.6), which stock blocks do not have | sign-off, run 29 (open) |
+| LVS | clean | clean | sign-off, run 29 |
+| Antennas | clean | clean (the kit has no antenna rules) | sign-off, run 29 |
+| Electrical (slew, capacitance) | Liberty and SDC limits | pass | sign-off, run 29 |
+| Netlist structure | no multiple drivers | none | sign-off, run 29 |
+| Power, workload | reported | not run: the command refuses the locked `macro_mw`; 100.6 mW on the IR basis by `make ir-drop` (standard cells 32.8, macros 67.8; estimate) | run 29 |
+| Static IR drop | <= 2% | not run by the command; 1.46% VDD (9.20 mV at 237.7, 167.7 um), 1.43% VSS by `make ir-drop` (estimate) | run 29 |
+| Utilization (cells, taps and macros over the core) | 52% +- 2 | 51.8% | `scripts/cell_mix.tcl`, run 29 |
+| Outline | 340.2 x 170.1 um | 340.2 x 170.1 um (57,868 um2) | goal, run 29 |
+| Standard cells | about 67,000 after synthesis (ceiling 100,000) | 67,228 after synthesis, 82,200 in the final database | sign-off and `scripts/cell_mix.tcl`, run 29 |
+| Hold cells | reported | 8,782 (8,722 from global route, 60 from the ECO stage); 14 registers took their regular-threshold twin for hold | ECO stage and threshold-swap reports, run 29 |
+| SLVT share | <= 32% | 0% | `scripts/cell_mix.tcl`, run 29 |
+| Scan chains | 16, balanced | 15 x 1,154 to 1,155 on `clk`, 200 on `apb_pclk`; all 16 shift through | `scripts/scan_shift.sh`, run 29 |
+| Netlist checks (gatesim, equiv, rtl, crossings) | pass | pass | sign-off, run 29 |
 
-Against run 23 (release 1.0) on the same routed database, run 26 turned
-setup at SS from -25.5 to +5.2 ps and hold at FF from +0.5 to +2.4 ps by
-threshold swaps after routing, cleared the 8 slew pins by dropping the ECO
-stage's setup repair, and lost the LVS short and the 20 M4 spacing
-errors once the held wires kept the router's patches; 297 deck errors
-(was 321) and 795 routing markers (was 1,075) remain, nearly all corner
-spacing. Of the 832 corner-spacing markers of the router's own checker
-on run 26's ECO stage, 728 lie between a net that the stage routed and a
-held one, 629 of them at a patch that the stage's router drew.
+Against run 26 (the ECO stage's hold margin at 10 ps, record 16), run 29
+routes 614 nets again after the ECO stage instead of 3,901, its repair
+route runs to its end, and the deck's errors fall from 297 to 8 and the
+routing markers from 795 to 32, each between a wire that the ECO stage or
+its repair route drew and a held wire, which the router of the held route
+does not check for corner spacing. The stage's own mend gives nine AXI
+read data inputs a hold cell, so hold is met (+1.8 ps at FF) with 60 hold
+cells from the stage instead of 626, and the AXI inputs now meet the ECO
+budgets (+3.1 ps, was -2.3). One check that passed in run 26 misses: one
+AXI read data register lies 58.9 ps after the mean clock arrival at SS,
+0.1 ps over the limit, as the mean moved 2.4 ps earlier.
 
 The ECO revision `xce_eco` (command and completion links on the south
 edge, ECO budgets), built and signed off inside run 23's `make signoff` on
-release 1.0's routed base; it has not been built on run 26's base:
+release 1.0's routed base; it has not been built on the current flow
+(run 28's build of it is in record 17):
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -135,19 +142,23 @@ Closed:
   revisions with `--record`, every own check, and the hand-off views of both
   revisions (`make views check-views`); SIGNOFF OPEN for both, every miss
   on the pending list (record 14).
-- Setup and hold in every mode and corner, electrical limits and LVS, by
-  run 26 (record 16): threshold swaps after routing
-  (`flow/threshold_swap.tcl`, the base's last stage, which changes no
-  wire) close setup at SS (+5.2 ps), move two SRAM clock buffers into
-  their window and raise hold at FF to +2.4 ps by swapping four launching
-  registers to their regular-threshold twins; the ECO stage no longer
-  repairs setup (its clones had broken the slew limit); the held wires of
-  the ECO stage keep the router's patches (`flow/held_route.tcl`), which
-  the wire path iterator had hidden from the router, and the LVS short and
-  the M4 spacing errors went with them. Clocks, structure, the netlist
-  checks (equiv, rtl, gatesim, crossings), placement, grid, macros,
-  constraints and antennas pass; all 16 scan chains shift through; the own
-  IR check reads 1.46% (estimate).
+- A clean `make signoff` of the current flow (run 29, commit `924c072`,
+  record 17): every stage from synthesis to GDS in one sitting (282
+  minutes on 12 threads), every own check and every sign-off check but
+  `clocks`, which was stopped in its last mode and corner (see above); no
+  verdict was written.
+- Setup and hold in every mode and corner, electrical limits and LVS
+  (run 29: setup +5.7 ps at SS, hold +1.8 ps at FF): threshold swaps after
+  routing (`flow/threshold_swap.tcl`, the base's last stage, which changes
+  no wire) close setup on the walk-cache address path, move two SRAM clock
+  buffers into their window and raise hold by swapping launching registers
+  to their regular-threshold twins (14 in run 29); the ECO stage repairs
+  hold at a 5 ps margin and no setup (its clones had broken the slew
+  limit); its held wires keep the router's patches (`flow/held_route.tcl`),
+  which the wire path iterator had hidden from the router. Clock-pin slew,
+  structure, the netlist checks (equiv, rtl, gatesim, crossings),
+  placement, grid, macros, constraints and antennas pass; all 16 scan
+  chains shift through; the own IR check reads 1.46% (estimate).
 - The routed-database ECO stage routes only the nets that it changed, with
   the others held, in minutes instead of a whole-die route; the I/O ECO
   routes the same way.
@@ -156,36 +167,37 @@ Closed:
   and sign-off's `frozen` (7 of 7), `equiv`, `bench`, `clocks` and hold
   pass (run 23).
 
-Open (each in `signoff/pending` with its figure and reason, from run 26):
-- Routing and DRC: 89 M2 and 208 M3 corner-to-corner errors and 795
-  routing markers, nearly all corner spacing between the ECO stage's new
-  wires or patches and held wires, which its router does not check for
-  that rule; the route check's repair stops on DRT-1231 at a register pin
-  that the router finds no access point for. Run 27 tried the
-  stage's hold margin at 0 ps with the hold swaps after routing: 350 nets
-  routed instead of 3,901, the repair route ran to its end, LVS stayed
-  clean and the deck's errors fell from 297 to 6 (M3.S.6), but four paths
-  from AXI data inputs missed hold by up to 2.5 ps at FF, which no swap
-  reaches (their cells are regular-threshold already). The margin stays
-  at 10 ps in the flow until a value between the two has run.
-- SRAM clock advance: slice 4 at 42.6 and 42.7 ps at FF (2 of 26 pins),
-  left early by the ECO stage's tap move of slice 5 onto the buffer above
-  slice 4's tap; its buffer is low-threshold already, so no swap reaches it.
+Open (each in `signoff/pending` with its figure and reason, from run 29):
+- Routing and DRC: 8 M3 corner-to-corner errors (M3.S.6) and 32
+  corner-spacing routing markers (8 on M2, 24 on M3), each between a wire
+  that the ECO stage or its repair route drew and a wire that they held as
+  special wiring, which the router of the held route does not check for
+  corner spacing. Three runs have narrowed it (held patches in run 26,
+  hold margin 0 ps in run 27 and 5 ps in run 29: 297 errors to 8); the
+  held route itself has not been changed.
+- Port-register skew: `u_datapath.u_axi_rd.buffer_wdata[147]`, the latest
+  register of the design, lies 58.9 ps after the mean at SS against 58.8
+  ps (sign-off's `clocks` and `scripts/port_clock.tcl`); it was 58.0 ps in
+  run 26. The tree's port-leaf pass delays early port leaves but has no
+  step for late ones, and no stage after routing checks the skew. No fix
+  has run yet.
+- SRAM clock advance: slice 4 at 42.4 and 42.3 ps at FF (2 of 26 pins),
+  under the window since the ECO stage's tap move of slice 5 onto the
+  buffer above slice 4's tap, whose added load the stage's prediction
+  leaves out; slice 4's buffer is low-threshold already, so no swap
+  reaches it.
 - Power and IR drop: the command refuses the locked `macro_mw` entry of
-  0.0 mW for the 64x64 slices (signoff 1.6d, tried again in run 26), so
-  neither runs; `make ir-drop` (`scripts/ir_drop.tcl`) stands in on the
+  0.0 mW for the 64x64 slices (signoff 1.6d, tried again before run 29),
+  so neither runs; `make ir-drop` (`scripts/ir_drop.tcl`) stands in on the
   limits' basis and is an estimate. Before its refusal the command wrote its
   per-instance power for run 19: each 256x128 at 2.417 to 2.421 mW of
   Liberty power (3.017 to 3.021 mW on the IR basis, none under 3.0 mW),
   each 64x64 at 4.71 to 4.79 mW, 76.4 mW in all at SS for the workload.
-- The ECO revision has not been built on the current flow. On run 26's base
-  the AXI inputs read -2.3 ps against the ECO budgets at SS
-  (`m_axi_wready` through a hold cell of the ECO stage), so it would miss
-  setup there; its pending rows for routing, DRC, power and IR follow the
-  base's.
-- No clean `make signoff` has run since release 1.0: run 25, a clean
-  checkout of commit `1089275`, was stopped in detailed routing to give
-  the machine to the patch trial (record 16).
+- The ECO revision has not been built and signed off on the current flow:
+  run 29 was stopped before the I/O ECO, and run 28's build of it
+  was stopped by the kernel's memory limit in its route check. Its
+  pending rows (routing, DRC, clocks, power, IR) are expectations from
+  the base's.
 
 The RTL and the testbench's checks of it are frozen at commit `641f4a4`
 (specification, section 1); a later RTL change names its reason in its
@@ -205,7 +217,7 @@ command), OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with
 | `make depths` | the workload at read tracker depths 32 and 48 |
 | `make synth floorplan pdn scan place clock_tree global_route route gds` | the flow by stage, each stage saved as a database in `build/xce/` |
 | `make ci-flow` | synthesis through placement, the early sign-off and the floorplan check |
-| `make signoff` | every stage to GDS, the whole sign-off run with `--record` and the project's own checks on the routed database, then the ECO revision: its build, sign-off and own checks; prints its run time. Run 23 (release 1.0, 12 threads, clean checkout): 312 minutes in all; synthesis to placement 6, the tree 11, global route 45 (most of it one-thread hold repair), detailed route 110 (37.7 GB at peak), the routed-database ECO stage 24 (about 34 GB), route check, repair and fill 6, the base's sign-off with the own checks 39 (10 jobs), the ECO revision 26 to its GDS and 42 of sign-off. Stages that need over 30 GB each must not run side by side on a 48 GB machine |
+| `make signoff` | every stage to GDS, the whole sign-off run with `--record` and the project's own checks on the routed database, then the ECO revision: its build, sign-off and own checks; prints its run time. Run 29 (12 threads, clean checkout, beside trials and a CI run for its first four hours): synthesis to placement 10 minutes, the tree 15, global route 68 (most of it one-thread hold repair), detailed route 140 (run 23 alone: 110, 37.7 GB at peak), the routed-database ECO stage 22 (30 GB), route check and repair 21, threshold swaps 6, the base's sign-off with the own checks over 71 (10 jobs; stopped in `clocks`, which alone took 53 minutes in run 28); run 23 (release 1.0) took 26 more minutes for the ECO revision and 42 for its sign-off. Stages that need over 30 GB each must not run side by side on a 48 GB machine |
 | `make image` | the placed, routed and congestion pictures in `runs/` |
 | `make hold-cells` | hold-repair cells of the final database by the kind of endpoint that they serve |
 | `make ir-drop`, `make ir-drop-fault` | the project's static IR drop and power at the feed points, standing in for sign-off's power and ir checks (about 7 minutes) |
