@@ -143,7 +143,7 @@ $(BUILD_DIR)/routed.odb: $(BUILD_DIR)/routed.key
 ECO_SETTINGS := $(ECO_HOLD_MARGIN) $(ECO_ROUTE_ITERATIONS) $(SRAM_ADVANCE_SLOW) $(SRAM_ADVANCE_TOLERANCE) \
                 $(SRAM_ADVANCE_MIN_FAST) $(HOLD_CELLS) $(PAD_CLOCK_SITES) $(FILL_CELLS)
 
-$(eval $(call content_key,route_eco,$(BUILD_DIR)/routed.odb flow/route_eco.tcl flow/held_route.tcl flow/stage_timing.tcl flow/common.tcl scripts/extraction.tcl $(SDC_FILES),$(PLACE_SETTINGS) $(ROUTE_SETTINGS) $(ECO_SETTINGS)))
+$(eval $(call content_key,route_eco,$(BUILD_DIR)/routed.odb flow/route_eco.tcl flow/held_route.tcl flow/port_leaves.tcl flow/stage_timing.tcl flow/common.tcl scripts/extraction.tcl $(SDC_FILES),$(PLACE_SETTINGS) $(ROUTE_SETTINGS) $(ECO_SETTINGS)))
 $(BUILD_DIR)/route_eco.odb: $(BUILD_DIR)/route_eco.key
 	@mkdir -p $(LOG_DIR) $(REPORT_DIR)
 	ROUTE_ECO_STEP=extract STAGE_IN=$(BUILD_DIR)/routed.odb $(OPENROAD) flow/route_eco.tcl \

@@ -6,6 +6,7 @@ source flow/common.tcl
 source flow/stage_timing.tcl
 source scripts/extraction.tcl
 source flow/held_route.tcl
+source flow/port_leaves.tcl
 
 read_db $::env(STAGE_IN)
 read_corner_libraries
@@ -120,8 +121,16 @@ while {[llength $nets]} {
   }
 }
 
+# Arrivals are read from the last timing update, which a swapMaster does
+# not bring: before run 30 the resize below read every size at the arrival
+# of the old one, and so resized no tap. A slack query updates the timing.
+proc refresh_timing {} {
+  sta::worst_slack_cmd max
+}
+
 # worst pin of an SRAM clock buffer: largest advance at SS, smallest at FF
 proc tap_worst {buffer} {
+  refresh_timing
   set slow_worst -1e9
   set fast_worst 1e9
   foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
@@ -144,10 +153,31 @@ foreach name {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f 
   if {$master ne "NULL"} { lappend tap_sizes $master }
 }
 
+# Tree buffers above each SRAM's clock buffer. A tap moved onto one of
+# them loads it, and every arrival below it, that macro's among them, comes
+# later: in run 29 sram_clock_5 moved onto delaybuf_43_clk, a delay buffer
+# with one load above slice 4's tap, and slice 4 fell from inside the window
+# to 42.3 ps at FF. A move takes no tap above another macro's clock buffer.
+proc tree_above {inst} {
+  set above {}
+  while {1} {
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} break
+    set driver [[$input getNet] getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    dict set above [$inst getName] 1
+  }
+  return $above
+}
+set sram_buffers [lmap inst [$block getInsts] {
+  if {![string match sram_clock_* [$inst getName]]} continue
+  set inst
+}]
+
 set moved_taps 0
 set resized_taps 0
-foreach buffer [$block getInsts] {
-  if {![string match sram_clock_* [$buffer getName]]} continue
+foreach buffer $sram_buffers {
   lassign [tap_worst $buffer] slow_worst fast_worst
   # acted on only when within a few ps of the window's edges (finding R8)
   if {$slow_worst <= 97.0 && $fast_worst >= 46.5} continue
@@ -177,9 +207,14 @@ foreach buffer [$block getInsts] {
   lassign [$buffer getLocation] x y
   lassign [$driver getLocation] old_x old_y
   set old_distance [ord::dbu_to_microns [expr {abs($old_x - $x) + abs($old_y - $y)}]]
+  set others {}
+  foreach other $sram_buffers {
+    if {$other ne $buffer} { set others [dict merge $others [tree_above $other]] }
+  }
   set best ""
   foreach tap $taps {
     lassign $tap inst location at
+    if {[dict exists $others [$inst getName]]} continue
     lassign $location tap_x tap_y
     set distance [ord::dbu_to_microns [expr {abs($tap_x - $x) + abs($tap_y - $y)}]]
     set wire [expr {0.002 * ($distance * $distance - $old_distance * $old_distance)}]
@@ -197,6 +232,93 @@ foreach buffer [$block getInsts] {
   incr moved_taps
 }
 note "SRAM taps resized: $resized_taps, moved: $moved_taps"
+
+# ------------------------------------------------------------------------------
+# Late port-register leaves
+# ------------------------------------------------------------------------------
+
+# Every port register must lie within 5% of the clock period of the mean
+# register arrival at SS and FF (sign-off's port skew). The tree stage
+# delays early port leaves only (flow/port_leaves.tcl); in run 29 the routed
+# leaf clock_leaf_split_24, whose input wire runs about 90 um, put
+# u_datapath.u_axi_rd.buffer_wdata[147] 58.9 ps after the mean at SS against
+# 58.8. The leaf buffer of each port register beyond the limit less
+# port_leaf_margin takes the size that brings its port registers nearest
+# the mean. A resize keeps the extracted wires, so timing reads it exactly
+# (on the final database of run 28: 537.6 ps at SS as BUFx8, 521.4 ps as
+# BUFx12f); the router then reaches the new pins. The hold repair below
+# covers the leaf's registers that move. The margin is 10 ps: that register
+# read +52.2 ps on the routed database, before this stage, and +58.9 ps
+# after it and the route repair in run 29.
+set port_leaf_margin 10.0
+set period [expr {1e12 * [[sta::find_clock clk] period]}]
+set port_limit [expr {0.05 * $period - $port_leaf_margin}]
+
+# deviation from the mean at each corner, in ps, of the named register
+# clock pins, or of every port register when none are named
+proc port_deviations {{names {}}} {
+  set arrivals [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk]
+  set sums {slow 0.0 fast 0.0}
+  set sinks {}
+  set pins {}
+  dict for {pin corners} $arrivals {
+    dict for {corner time} $corners { dict set sums $corner [expr {[dict get $sums $corner] + 1e12 * $time}] }
+    dict set sinks [get_full_name [$pin instance]] [get_full_name $pin]
+    dict set pins [get_full_name $pin] $pin
+  }
+  set count [dict size $arrivals]
+  if {![llength $names]} { set names [port_leaves::port_registers $sinks] }
+  set deviations {}
+  foreach name $names {
+    set corners [dict get $arrivals [dict get $pins $name]]
+    dict set deviations $name [dict map {corner time} $corners { expr {1e12 * $time - [dict get $sums $corner] / $count} }]
+  }
+  return [list $deviations $pins]
+}
+
+proc leaf_worst {names} {
+  lassign [port_deviations $names] deviations
+  set worst 0.0
+  dict for {name corners} $deviations {
+    dict for {corner deviation} $corners { set worst [expr {max($worst, abs($deviation))}] }
+  }
+  return $worst
+}
+
+refresh_timing
+lassign [port_deviations] deviations pins
+set leaves {}
+dict for {name corners} $deviations {
+  set net [[sta::sta_to_db_pin [dict get $pins $name]] getNet]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} continue
+  dict lappend leaves [[$driver getInst] getName] $name
+}
+set resized_leaves 0
+dict for {leaf names} $leaves {
+  set worst 0.0
+  foreach name $names {
+    dict for {corner deviation} [dict get $deviations $name] { set worst [expr {max($worst, abs($deviation))}] }
+  }
+  if {$worst <= $port_limit} continue
+  set buffer [$block findInst $leaf]
+  set old_master [$buffer getMaster]
+  set best [list $worst $old_master]
+  foreach master $tap_sizes {
+    if {$master eq $old_master} continue
+    $buffer swapMaster $master
+    refresh_timing
+    set new_worst [leaf_worst $names]
+    if {$new_worst < [lindex $best 0]} { set best [list $new_worst $master] }
+  }
+  lassign $best new_worst master
+  $buffer swapMaster $master
+  refresh_timing
+  if {$master ne $old_master} { incr resized_leaves }
+  note [format "port leaf: %s (%d port registers) %s to %s, worst %.1f to %.1f ps from the mean (limit less margin %.1f ps)" \
+    $leaf [llength $names] [$old_master getName] [$master getName] $worst $new_worst $port_limit]
+}
+note "port leaves resized: $resized_leaves"
 
 # ------------------------------------------------------------------------------
 # Repair on extracted parasitics
