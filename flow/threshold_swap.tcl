@@ -14,7 +14,8 @@
 #   1. the clock buffer of each SRAM outside its clock-advance window;
 #   2. regular-threshold cells on the worst setup path at SS, slowest
 #      stage first, to the low-threshold twin, until setup clears
-#      SWAP_SETUP_MARGIN or no regular-threshold cell is left on the path;
+#      SWAP_SETUP_MARGIN or no regular-threshold cell is left on the path,
+#      then the same on the worst AXI port path at the ECO's budgets;
 #   3. the regular-threshold driver of each net over its slew limit;
 #   4. low-threshold cells on each path under SWAP_HOLD_TARGET at either
 #      corner, the launching register among them, to the regular-threshold
@@ -153,46 +154,90 @@ note "SRAM clock: $sram_swaps buffers swapped"
 # Setup
 # ------------------------------------------------------------------------------
 
-# Cells tried and refused are not tried again.
+# Cells tried and refused are not tried again. One round swaps the
+# slowest regular-threshold data cell of the worst path that the search
+# command gives (a list of slack and path end) and keeps it if hold through
+# the cell stays at the hold margin.
 set refused {}
-set swaps 0
-for {set round 0} {$round < $::env(SWAP_ROUNDS)} {incr round} {
-  lassign [worst max slow] slack path_end
-  if {$slack >= $margin} break
-  # data cells of the worst path, slowest stage first
-  set stages {}
-  set previous 0
-  foreach point [get_property $path_end points] {
-    set pin [get_property $point pin]
-    set arrival [get_property $point arrival]
-    if {[get_property $pin direction] eq "output"} {
-      set cell [get_cells -of_objects $pin]
-      set master [get_property $cell ref_name]
-      if {[string match *_ASAP7_75t_R $master] && ![dict exists $refused [get_full_name $cell]]} {
-        lappend stages [list [expr {$arrival - $previous}] $cell $master]
+proc setup_swaps {label search} {
+  set swaps 0
+  for {set round 0} {$round < $::env(SWAP_ROUNDS)} {incr round} {
+    lassign [{*}$search] slack path_end
+    if {$slack >= $::margin} break
+    # data cells of the worst path, slowest stage first
+    set stages {}
+    set previous 0
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      set arrival [get_property $point arrival]
+      if {[get_property $pin direction] eq "output"} {
+        set cell [get_cells -of_objects $pin]
+        set master [get_property $cell ref_name]
+        if {[string match *_ASAP7_75t_R $master] && ![dict exists $::refused [get_full_name $cell]]} {
+          lappend stages [list [expr {$arrival - $previous}] $cell $master]
+        }
       }
+      set previous $arrival
     }
-    set previous $arrival
+    if {![llength $stages]} {
+      note [format "%s round %d: %.1f ps at %s, no regular-threshold cell left on the path" $label $round $slack [get_full_name [get_property $path_end endpoint]]]
+      break
+    }
+    lassign [lindex [lsort -real -decreasing -index 0 $stages] 0] delay cell master
+    set twin [string map {_ASAP7_75t_R _ASAP7_75t_L} $master]
+    set name [get_full_name $cell]
+    replace_cell $cell [lindex [get_lib_cells */$twin] 0]
+    set hold [hold_through $cell]
+    lassign [{*}$search] after
+    if {$hold < $::hold_margin} {
+      replace_cell $cell [lindex [get_lib_cells */$master] 0]
+      dict set ::refused $name 1
+      note [format "%s round %d: %s kept %s (hold %.1f ps through it as %s)" $label $round $name $master $hold $twin]
+      continue
+    }
+    incr swaps
+    note [format "%s round %d: %s %s to %s, worst setup %.1f to %.1f ps, hold through it %.1f ps" $label $round $name $master $twin $slack $after $hold]
   }
-  if {![llength $stages]} {
-    note [format "round %d: %.1f ps at %s, no regular-threshold cell left on the path" $round $slack [get_full_name [get_property $path_end endpoint]]]
-    break
-  }
-  lassign [lindex [lsort -real -decreasing -index 0 $stages] 0] delay cell master
-  set twin [string map {_ASAP7_75t_R _ASAP7_75t_L} $master]
-  set name [get_full_name $cell]
-  replace_cell $cell [lindex [get_lib_cells */$twin] 0]
-  set hold [hold_through $cell]
-  lassign [worst max slow] after
-  if {$hold < $hold_margin} {
-    replace_cell $cell [lindex [get_lib_cells */$master] 0]
-    dict set refused $name 1
-    note [format "round %d: %s kept %s (hold %.1f ps through it as %s)" $round $name $master $hold $twin]
-    continue
-  }
-  incr swaps
-  note [format "round %d: %s %s to %s, worst setup %.1f to %.1f ps, hold through it %.1f ps" $round $name $master $twin $slack $after $hold]
+  return $swaps
 }
+set swaps [setup_swaps setup {worst max slow}]
+
+# The ECO's budgets on the AXI ports. The I/O ECO may change at most 3% of
+# the instances and add no latency, and the AXI pins and their registers
+# stay where they are, so the base must meet the ECO's AXI budgets as
+# routed (requirements, ECO; flow/settings.mk, PORT_BUDGET). The ECO stage
+# repairs hold against them on estimated wires, and in run 30 its hold
+# cells left an AXI read data input at -1.7 ps under them as extracted.
+# With the ECO's budgets in the constraints, the worst AXI input or output
+# path is mended by the same swaps.
+set ::port_budget eco
+read_sdc constraints/xce.sdc
+set axi_inputs  [get_ports -filter "direction == input" m_axi_*]
+set axi_outputs [get_ports -filter "direction == output" m_axi_*]
+proc worst_axi {} {
+  set sides [list [list -from $::axi_inputs] [list -to $::axi_outputs]]
+  set worst 1e9
+  set worst_side ""
+  foreach side $sides {
+    set path_end [lindex [find_timing_paths {*}$side -path_delay max -corner slow -group_path_count 1 -sort_by_slack] 0]
+    if {$path_end ne "" && [get_property $path_end slack] < $worst} {
+      set worst [get_property $path_end slack]
+      set worst_side $side
+    }
+  }
+  if {$worst_side eq ""} { return [list 1e9 ""] }
+  # a path end lives only until the next search, so the worst side is
+  # searched again
+  set path_end [lindex [find_timing_paths {*}$worst_side -path_delay max -corner slow -group_path_count 1 -sort_by_slack] 0]
+  return [list [get_property $path_end slack] $path_end]
+}
+lassign [worst_axi] eco_before
+set eco_swaps [setup_swaps "AXI, ECO budgets" worst_axi]
+lassign [worst_axi] eco_after
+note [format "AXI ports at the ECO's budgets: %.1f to %.1f ps at SS after %d swaps" $eco_before $eco_after $eco_swaps]
+set ::port_budget base
+read_sdc constraints/xce.sdc
+incr swaps $eco_swaps
 
 # Slew. A low-threshold driver switches faster on the same wires, so the
 # regular-threshold driver of each net over its slew limit is swapped too,
