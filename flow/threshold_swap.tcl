@@ -205,7 +205,7 @@ set swaps [setup_swaps setup {worst max slow}]
 # The ECO's budgets on the AXI ports. The I/O ECO may change at most 3% of
 # the instances and add no latency, and the AXI pins and their registers
 # stay where they are, so the base must meet the ECO's AXI budgets as
-# routed (requirements, ECO; flow/settings.mk, PORT_BUDGET). The ECO stage
+# routed (requirements, section 5; flow/settings.mk, PORT_BUDGET). The ECO stage
 # repairs hold against them on estimated wires, and in run 30 its hold
 # cells left an AXI read data input at -1.7 ps under them as extracted.
 # With the ECO's budgets in the constraints, the worst AXI input or output

@@ -29,3 +29,5 @@ run,netlist,stage,wns_ps,tns_ps,hold_ps,overflow_tiles,drc,area_um2,cells,record
 27,full RTL (tracker 16),"sign-off slack, electrical, lvs, drc and clocks of c8ad3b6's flow with ECO_HOLD_MARGIN=0 from run 23's routed database (trial)",5.7,0.0,-2.5,0,1 router violation; 959 checker markers; 6 judged DRC; LVS clean,,82146,16_patches_and_hold_swaps.rst
 28,full RTL (tracker 16),"sign-off slack, electrical, lvs, drc, routing, clocks and structure of 924c072's flow (ECO hold margin 5 ps) from run 23's routed database",5.7,0.0,1.8,0,0 router violations after the ECO stage and 4 after the repair route; 1010 checker markers; 8 judged DRC; 32 routing markers; LVS clean,,82200,17_hold_margin_and_clean_run.rst
 29,full RTL (tracker 16),"sign-off of make signoff NUM_CORES=12 from a clean checkout of 924c072 (pending list of ef57133; stopped by hand in sign-off's clocks check, no verdict)",5.7,0.0,1.8,0,0 router violations after the ECO stage and 4 after the repair route; 1010 checker markers; 8 judged DRC; 32 routing markers; LVS clean,,82200,17_hold_margin_and_clean_run.rst
+30,full RTL (tracker 16),"sign-off slack, electrical, lvs, drc, clocks and structure of e002c78's flow from run 23's routed database (SRAM taps resized on live timing, a late port leaf resized; trial; routing check stopped by the memory limit)",14.5,0.0,2.8,0,0 router violations after the ECO stage and 4 after the repair route; 1019 checker markers; 10 judged DRC; LVS clean,,82203,18_taps_port_leaf_clean_run.rst
+31,full RTL (tracker 16),"sign-off of make signoff NUM_CORES=12 from a clean checkout of 88d51f3 moved to 5a38792 during detailed routing (SIGNOFF OPEN: routing, drc, power, ir)",14.5,0.0,2.8,0,0 router violations after the ECO stage and 4 after the repair route; 1019 checker markers; 10 judged DRC; 33 routing markers; LVS clean,,82203,18_taps_port_leaf_clean_run.rst
