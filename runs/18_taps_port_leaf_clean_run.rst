@@ -275,8 +275,10 @@ Cells, final                    82,200                  82,203
 - Power and IR: the command's refusal of the locked ``macro_mw`` entry
   (tool rows); ``make ir-drop`` stands in.
 - The I/O ECO revision on this flow: run 31 went on to build it after the
-  base's verdict (from 17:45); its build and sign-off had not ended when
-  this record was written.
+  base's verdict (17:45 to 18:09; 12 cells resized, 349 moved and 3 added,
+  0.44% of the instances; the router's checker 1,029 markers, 378 nets
+  routed again); its sign-off was still running when this record was
+  written.
 - The port-leaf margin (10 ps) and the ECO stage's choice among tap sizes
   rest on the extracted wires before the stage; the route repair moved the
   late port register by 6.7 ps in run 29, so a leaf that lands within the

@@ -190,9 +190,11 @@ Open (each in `signoff/pending` with its figure and reason, from run 31):
   3.021 mW on the IR basis, none under 3.0 mW), each 64x64 at 4.71 to 4.79
   mW, 76.4 mW in all at SS for the workload.
 - The ECO revision has not been signed off on the current flow: run 31
-  went on to build it after the base's verdict (from 17:45), and its build
-  and sign-off had not ended when this was written. Its pending rows
-  (routing, DRC, power, IR) are expectations from the base's.
+  went on to build it after the base's verdict (17:45 to 18:09: 12 cells
+  resized, 349 moved, 3 added, 0.44% of the instances; the router's
+  checker 1,029 markers, 378 nets routed again), and its sign-off was
+  still running when this was written. Its pending rows (routing, DRC,
+  power, IR) are expectations from the base's.
 
 The RTL and the testbench's checks of it are frozen at commit `641f4a4`
 (specification, section 1); a later RTL change names its reason in its
