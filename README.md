@@ -193,7 +193,9 @@ Open (each in `signoff/pending` with its figure and reason, from run 31):
   went on to build it after the base's verdict (17:45 to 18:09: 12 cells
   resized, 349 moved, 3 added, 0.44% of the instances; the router's
   checker 1,029 markers, 378 nets routed again), and its sign-off was
-  still running when this was written. Its pending rows (routing, DRC,
+  still running when this was written: slack (63 of 63 items), frozen (7
+  of 7), equiv, electrical, LVS, bench and gatesim had passed, DRC was
+  open, and routing and clocks had not ended. Its pending rows (routing, DRC,
   power, IR) are expectations from the base's.
 
 The RTL and the testbench's checks of it are frozen at commit `641f4a4`
