@@ -105,7 +105,7 @@ scan: $(BUILD_DIR)/scan.odb
 # Placement
 # ------------------------------------------------------------------------------
 
-PLACE_SETTINGS := $(PLACE_DENSITY) $(PORT_BUDGET) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(DONT_USE_CELLS) \
+PLACE_SETTINGS := $(PLACE_DENSITY) $(PAD_SITES) $(PORT_BUDGET) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(DONT_USE_CELLS) \
                   $(SCAN_BUFFER) $(SYNC_FIRST_STAGES) $(SLEW_MARGIN)
 
 $(eval $(call content_key,global_place,$(BUILD_DIR)/scan.odb flow/global_place.tcl flow/scan_stitch.tcl flow/common.tcl $(SDC_FILES),$(PLACE_SETTINGS)))
@@ -139,7 +139,7 @@ clock_tree: $(BUILD_DIR)/clock_tree.odb
 # Routing
 # ------------------------------------------------------------------------------
 
-GLOBAL_ROUTE_SETTINGS := $(ROUTING_ADJUSTMENT) $(SETUP_MARGIN) $(HOLD_MARGIN) $(PAD_CLOCK_SITES)
+GLOBAL_ROUTE_SETTINGS := $(ROUTING_ADJUSTMENT) $(SETUP_MARGIN) $(HOLD_MARGIN) $(SCAN_HOLD_MARGIN) $(PAD_CLOCK_SITES)
 ROUTE_SETTINGS := $(GLOBAL_ROUTE_SETTINGS) $(ROUTE_ITERATIONS) $(FILL_CELLS)
 
 $(eval $(call content_key,global_route,$(BUILD_DIR)/clock_tree.odb flow/global_route.tcl flow/stage_timing.tcl flow/common.tcl $(SDC_FILES),$(PLACE_SETTINGS) $(GLOBAL_ROUTE_SETTINGS)))

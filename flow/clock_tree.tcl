@@ -6,6 +6,7 @@ source flow/common.tcl
 source flow/stage_timing.tcl
 
 read_db $::env(STAGE_IN)
+pad_cells
 read_corner_libraries
 read_constraints
 

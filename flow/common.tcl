@@ -44,6 +44,13 @@ proc read_constraints {} {
 # sites on each side in legalization. Run 15's router left its violations
 # where 58 gate copies of the rotator queue and their tree buffers stood in
 # 70 um2 with registers and hold cells (62.7 um2 of cells).
+# Every cell keeps PAD_SITES free sites on each side in legalization, as in
+# global placement; the padding lives in the session, so each stage that
+# legalizes sets it after reading its database.
+proc pad_cells {} {
+  set_placement_padding -global -left $::env(PAD_SITES) -right $::env(PAD_SITES)
+}
+
 proc pad_clock_cells {} {
   set pads {}
   foreach inst [[ord::get_db_block] getInsts] {

@@ -5,6 +5,7 @@
 source flow/common.tcl
 
 read_db $::env(STAGE_IN)
+pad_cells
 read_libraries
 read_constraints
 

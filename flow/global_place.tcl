@@ -17,7 +17,7 @@ remove_buffers
 buffer_ports
 
 global_placement -density $::env(PLACE_DENSITY) -timing_driven -routability_driven \
-  -pad_left 1 -pad_right 1
+  -pad_left $::env(PAD_SITES) -pad_right $::env(PAD_SITES)
 
 # Chains are stitched on the spread cells, ahead of repair, so that the
 # port nets of the chains get buffered with the rest.

@@ -6,6 +6,7 @@ source flow/common.tcl
 source flow/stage_timing.tcl
 
 read_db $::env(STAGE_IN)
+pad_cells
 read_corner_libraries
 set ::clock_tree_built 1
 read_constraints
@@ -38,8 +39,21 @@ repair_timing -setup -repair_tns 100 -setup_margin $::env(SETUP_MARGIN)
 # 118 endpoints once routed, so the routed estimate is repaired here too. In
 # run 10, with 7,200 endpoints failing, this repair ran on one thread for
 # over 10 minutes.
+#
+# Scan inputs take SCAN_HOLD_MARGIN, the other endpoints HOLD_MARGIN. The
+# repair has one margin for all endpoints, so it runs first at the scan
+# inputs' margin; then, with the scan inputs' hold checks set aside by a
+# flow-only exception (never in sign-off's constraints), the other endpoints
+# are repaired to HOLD_MARGIN, and the exception is removed.
 unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 10
+set scan_inputs [get_pins -hierarchical */SI]
+if {![llength $scan_inputs]} { utl::error FLW 140 "no scan input found for the scan hold margin" }
+repair_timing -hold -hold_margin [expr {min($::env(SCAN_HOLD_MARGIN), $::env(HOLD_MARGIN))}] -max_buffer_percent 10
+if {$::env(HOLD_MARGIN) > $::env(SCAN_HOLD_MARGIN)} {
+  set_false_path -hold -to $scan_inputs
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 10
+  unset_path_exceptions -hold -to $scan_inputs
+}
 set_dont_use [get_lib_cells $::env(HOLD_CELLS)]
 
 # Moved and new cells are legalized and their nets routed again.

@@ -9,6 +9,7 @@ source flow/held_route.tcl
 source flow/port_leaves.tcl
 
 read_db $::env(STAGE_IN)
+pad_cells
 read_corner_libraries
 set ::clock_tree_built 1
 read_constraints

@@ -83,7 +83,17 @@ export SLICE_STRAP_PITCH = 1.08
 
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
-export PLACE_DENSITY     = 0.60
+# Global placement's target density. At 0.60 (runs 9 to 38) the placer
+# packed the datapath band and the south-west corner to 0.5 to 0.6 in 10 um
+# bins and left 36% of the free area under 0.2, while the standard cells
+# fill 43% of the free area after placement and about 48% once the tree and
+# repairs are in; the first detailed-routing pass then left about 27,000
+# violations where the cell pins are. The target follows the design's own
+# density, two points over the final fill.
+export PLACE_DENSITY     = 0.50
+# Free sites on each side of every cell, in global placement and in every
+# legalization (flow/common.tcl, pad_cells); clock cells keep PAD_CLOCK_SITES.
+export PAD_SITES         = 1
 export PORT_BUDGET       = eco
 
 # Scan chains
@@ -159,6 +169,11 @@ export SLEW_MARGIN       = 20
 export SETUP_MARGIN      = 10
 export TREE_HOLD_MARGIN  = 2
 export HOLD_MARGIN       = 10
+# Scan inputs are repaired at global route to a margin of their own, which
+# follows the measured gap between the global-route estimate and the
+# extraction on scan hops (scripts/hold_hops.tcl); HOLD_MARGIN stays for the
+# other endpoints, whose long routed nets make the gap.
+export SCAN_HOLD_MARGIN  = 3
 
 # ------------------------------------------------------------------------------
 # Routing
