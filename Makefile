@@ -140,7 +140,7 @@ clock_tree: $(BUILD_DIR)/clock_tree.odb
 # ------------------------------------------------------------------------------
 
 GLOBAL_ROUTE_SETTINGS := $(ROUTING_ADJUSTMENT) $(SETUP_MARGIN) $(HOLD_MARGIN) $(SCAN_HOLD_MARGIN) $(PAD_CLOCK_SITES)
-ROUTE_SETTINGS := $(GLOBAL_ROUTE_SETTINGS) $(ROUTE_ITERATIONS) $(FILL_CELLS)
+ROUTE_SETTINGS := $(GLOBAL_ROUTE_SETTINGS) $(ROUTE_TIMEOUT) $(FILL_CELLS)
 
 $(eval $(call content_key,global_route,$(BUILD_DIR)/clock_tree.odb flow/global_route.tcl flow/stage_timing.tcl flow/common.tcl $(SDC_FILES),$(PLACE_SETTINGS) $(GLOBAL_ROUTE_SETTINGS)))
 $(BUILD_DIR)/global_route.odb: $(BUILD_DIR)/global_route.key
@@ -148,28 +148,10 @@ $(BUILD_DIR)/global_route.odb: $(BUILD_DIR)/global_route.key
 
 $(eval $(call content_key,routed,$(BUILD_DIR)/global_route.odb flow/detail_route.tcl flow/common.tcl $(SDC_FILES),$(PLACE_SETTINGS) $(ROUTE_SETTINGS)))
 $(BUILD_DIR)/routed.odb: $(BUILD_DIR)/routed.key
-	$(call openroad_stage,$(BUILD_DIR)/global_route.odb,detail_route)
-
-# Hold, slew and SRAM taps on extracted parasitics, the router's leftovers
-# routed again
-ECO_SETTINGS := $(ECO_HOLD_MARGIN) $(ECO_ROUTE_ITERATIONS) $(SRAM_ADVANCE_SLOW) $(SRAM_ADVANCE_TOLERANCE) \
-                $(SRAM_ADVANCE_MIN_FAST) $(HOLD_CELLS) $(PAD_CLOCK_SITES) $(FILL_CELLS)
-
-$(eval $(call content_key,route_eco,$(BUILD_DIR)/routed.odb flow/route_eco.tcl flow/held_route.tcl flow/port_leaves.tcl flow/stage_timing.tcl flow/common.tcl scripts/extraction.tcl $(SDC_FILES),$(PLACE_SETTINGS) $(ROUTE_SETTINGS) $(ECO_SETTINGS)))
-$(BUILD_DIR)/route_eco.odb: $(BUILD_DIR)/route_eco.key
 	@mkdir -p $(LOG_DIR) $(REPORT_DIR)
-	ROUTE_ECO_STEP=extract STAGE_IN=$(BUILD_DIR)/routed.odb $(OPENROAD) flow/route_eco.tcl \
-	  > $(LOG_DIR)/route_eco_extract.log 2>&1 || { tail -20 $(LOG_DIR)/route_eco_extract.log; false; }
-	$(call openroad_stage,$(BUILD_DIR)/routed.odb,route_eco)
-
-# The ECO's new wires checked against the held ones and mended in rounds
-# (flow/route_repair.sh), then fill
-$(eval $(call content_key,repaired,$(BUILD_DIR)/route_eco.odb flow/route_repair.sh flow/route_repair.tcl flow/held_route.tcl flow/common.tcl,$(PLACE_SETTINGS) $(ROUTE_SETTINGS) $(ECO_SETTINGS) $(REPAIR_SETTINGS)))
-$(BUILD_DIR)/repaired.odb: $(BUILD_DIR)/repaired.key
-	@mkdir -p $(LOG_DIR) $(REPORT_DIR)
-	OPENROAD="$(OPENROAD)" STAGE_IN=$(BUILD_DIR)/route_eco.odb STAGE_OUT=$@.tmp DEF_OUT=$(BUILD_DIR)/repaired.def \
-	  REPAIR_NETS=$(REPORT_DIR)/route_eco_nets.txt REPORT_PREFIX=$(REPORT_DIR)/route_check LOG_PREFIX=$(LOG_DIR)/route \
-	  WORK_DIR=$(BUILD_DIR)/repair flow/route_repair.sh | tee $(LOG_DIR)/route_repair.log
+	STAGE_IN=$(BUILD_DIR)/global_route.odb STAGE_OUT=$@.tmp timeout $(ROUTE_TIMEOUT)m $(OPENROAD) flow/detail_route.tcl \
+	  > $(LOG_DIR)/detail_route.log 2>&1 || { status=$$?; tail -20 $(LOG_DIR)/detail_route.log; \
+	  if [ $$status = 124 ]; then echo "detailed routing did not end within $(ROUTE_TIMEOUT) minutes"; fi; false; }
 	mv $@.tmp $@
 
 # Threshold swaps on the routed database, which change no wire: SRAM clock
@@ -178,19 +160,19 @@ $(BUILD_DIR)/repaired.odb: $(BUILD_DIR)/repaired.key
 # own, as in the ECO stage, and the swaps read the SPEF.
 SWAP_SETTINGS := $(SWAP_SETUP_MARGIN) $(SWAP_HOLD_MARGIN) $(SWAP_HOLD_TARGET) $(SWAP_ROUNDS)
 
-$(eval $(call content_key,final,$(BUILD_DIR)/repaired.odb flow/threshold_swap.tcl flow/common.tcl scripts/extraction.tcl $(SDC_FILES),$(PLACE_SETTINGS) $(SWAP_SETTINGS)))
+$(eval $(call content_key,final,$(BUILD_DIR)/routed.odb flow/threshold_swap.tcl flow/common.tcl scripts/extraction.tcl $(SDC_FILES),$(PLACE_SETTINGS) $(SWAP_SETTINGS)))
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/final.key
 	@mkdir -p $(LOG_DIR) $(REPORT_DIR)
-	SWAP_STEP=extract STAGE_IN=$(BUILD_DIR)/repaired.odb SPEF_IN=$(BUILD_DIR)/repaired.spef $(OPENROAD) flow/threshold_swap.tcl \
+	SWAP_STEP=extract STAGE_IN=$(BUILD_DIR)/routed.odb SPEF_IN=$(BUILD_DIR)/routed.spef $(OPENROAD) flow/threshold_swap.tcl \
 	  > $(LOG_DIR)/threshold_swap_extract.log 2>&1 || { tail -20 $(LOG_DIR)/threshold_swap_extract.log; false; }
-	STAGE_IN=$(BUILD_DIR)/repaired.odb STAGE_OUT=$@.tmp SPEF_IN=$(BUILD_DIR)/repaired.spef DEF_OUT=$(BUILD_DIR)/final.def \
+	STAGE_IN=$(BUILD_DIR)/routed.odb STAGE_OUT=$@.tmp SPEF_IN=$(BUILD_DIR)/routed.spef DEF_OUT=$(BUILD_DIR)/final.def \
 	  $(OPENROAD) flow/threshold_swap.tcl > $(LOG_DIR)/threshold_swap.log 2>&1 || { tail -20 $(LOG_DIR)/threshold_swap.log; false; }
 	mv $@.tmp $@
 
 global_route: $(BUILD_DIR)/global_route.odb
 
 # Every stage of the base, checked without building
-fresh: $(foreach stage,synth floorplan pdn scan global_place place clock_tree global_route routed route_eco repaired final,fresh-$(stage))
+fresh: $(foreach stage,synth floorplan pdn scan global_place place clock_tree global_route routed final,fresh-$(stage))
 route: $(BUILD_DIR)/final.odb
 
 # ------------------------------------------------------------------------------

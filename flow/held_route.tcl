@@ -2,8 +2,7 @@
 # held_route.tcl : route only the nets that a routed-database ECO changed
 # ==============================================================================
 
-# Both ECO stages on a routed database (flow/route_eco.tcl on the base,
-# eco/xce_eco.tcl for the I/O ECO) route a few hundred nets among some
+# The I/O ECO on the routed base (eco/xce_eco.tcl) routes a few hundred nets among some
 # 80,000 that keep their wires. Left in place, those wires made the router
 # rebuild every tile of the die in each pass (34 GB and 73 minutes a pass on
 # 4 threads, run 19's base), and it stopped on pins of untouched nets

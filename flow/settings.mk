@@ -184,27 +184,16 @@ export SCAN_HOLD_MARGIN  = 3
 # M7 were under a tenth used (runs/07_first_route.rst), so the lower layers
 # give up more.
 export ROUTING_ADJUSTMENT = M2 0.45 M3 0.40 M4 0.20 M5 0.15 M6 0.15 M7 0.10
-# Last detailed-routing pass, counted from 0. In run 14 the fourth pass
-# (number 3) left 89 violations after 156 minutes on 8 threads; the fifth,
-# the first in guide tiles, ran mostly on one thread and had not ended after
-# 34 minutes. The remaining violations stand at sign-off as drc misses.
-export ROUTE_ITERATIONS  = 3
+# Detailed routing runs until no violation is left; a route that has not
+# ended after this many minutes fails the stage. Run 31's route needed 124
+# minutes on 12 threads for four passes, when it was cut at 57 violations.
+export ROUTE_TIMEOUT     = 240
 export FILL_CELLS        = $(foreach vt,$(VT_TAGS),FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
 
-# Routed-database ECO (flow/route_eco.tcl): hold margin in ps on the flow's
-# extraction, and the last pass of its detailed routing. Run 21 at a 5 ps
-# hold margin read hold -2.8 ps at FF (4 endpoints) at sign-off, and at
-# 10 ps +0.5 ps. With the hold swaps after it, run 26 at 10 ps added 626
-# hold cells and routed 3,901 nets again, and sign-off found 297 DRC errors
-# between those new wires and held ones; run 27 at 0 ps added 6, routed
-# 350 nets again and left 6 DRC errors, but missed hold by 2.5 ps at FF on
-# four AXI data inputs whose cells no swap reaches (the stage's estimated
-# wires read them over 0 ps). 5 ps covers that gap twice with fewer changed
-# nets than 10 ps (run 21 at 5 ps: 60 hold cells, 654 nets).
-export ECO_HOLD_MARGIN      = 5
+# Last pass of the I/O ECO's detailed routing (eco/xce_eco.tcl).
 export ECO_ROUTE_ITERATIONS = 10
 
-# Route check and repair after a routed-database ECO (flow/route_repair.sh):
+# Route check and repair after the I/O ECO (flow/route_repair.sh):
 # the most repair rounds, the halo in um around each marker within which
 # the repair keeps the nets as ordinary routed nets (0: none), and which
 # marker nets are drawn afresh (0: none, they keep their wires; 1: every
@@ -222,7 +211,7 @@ export REPAIR_HALO          = 0
 export REPAIR_REROUTE       = 2
 REPAIR_SETTINGS := $(REPAIR_ROUNDS) $(REPAIR_HALO) $(REPAIR_REROUTE)
 
-# Threshold swaps on the repaired database (flow/threshold_swap.tcl): setup
+# Threshold swaps on the routed database (flow/threshold_swap.tcl): setup
 # margin at SS and hold margin in ps on its extraction, which equals
 # sign-off's (run 21: -25.53 ps on the walk-cache path by both; run 24:
 # +5.1 ps by both), the hold target of the hold swaps, and the most swaps

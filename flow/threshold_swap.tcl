@@ -2,12 +2,12 @@
 # threshold_swap.tcl : threshold swaps on the routed database
 # ==============================================================================
 
-# The last timing work on the routed database changes no wire. The ECO stage
-# repairs on extracted wires, but its resizer times the nets that it changes
-# without wires (EST-0027), so its gains can be lost to the wires that the
-# router then draws: in run 21 it read +15.4 ps on the walk-cache SRAM's
-# address where sign-off read -25.5 ps. This stage reads the repaired
-# database with its extraction (SPEF_IN, written by this script in a session
+# The only timing work on the routed database, and it changes no wire. A
+# resizer on a routed database times the nets that it changes without wires
+# (EST-0027), so its gains can be lost to the wires that the router then
+# draws: in run 21 it read +15.4 ps on the walk-cache SRAM's address where
+# sign-off read -25.5 ps. This stage reads the routed database with its
+# extraction (SPEF_IN, written by this script in a session
 # of its own, the same extraction as sign-off's) and swaps cells to their
 # threshold twins, which in the kit's LEFs differ only in the threshold
 # layer of their obstruction, so the routing stays as it is:
@@ -30,8 +30,9 @@ source scripts/extraction.tcl
 
 read_db $::env(STAGE_IN)
 
-# The extractor rewrites the wires that it reads (flow/route_eco.tcl), so
-# the database is extracted in a session of its own (SWAP_STEP=extract).
+# The extractor rewrites the wires that it reads (in run 19 the router then
+# read 1.1 million violations in the written wires), so the database is
+# extracted in a session of its own (SWAP_STEP=extract).
 if {[info exists ::env(SWAP_STEP)] && $::env(SWAP_STEP) eq "extract"} {
   read_corner_libraries
   extract_routed_parasitics
