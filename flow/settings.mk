@@ -171,9 +171,14 @@ export TREE_HOLD_MARGIN  = 2
 export HOLD_MARGIN       = 10
 # Scan inputs are repaired at global route to a margin of their own, which
 # follows the measured gap between the global-route estimate and the
-# extraction on scan hops (scripts/hold_hops.tcl); HOLD_MARGIN stays for the
-# other endpoints, whose long routed nets make the gap.
-export SCAN_HOLD_MARGIN  = 3
+# extraction on scan hops (scripts/hold_hops.tcl on run 31's routed database
+# and its extraction): mean +0.8 ps, 95% of hops within +4.7 ps, 99% within
+# +9.1 ps, where the other endpoints' gap reaches +39.6 ps at 95%. On run
+# 31's tree, 4,645 scan inputs held by 0 to 10 ps on the global-route
+# estimate and 1,449 by less than 5 ps, so the 10 ps margin bought most of
+# the 4,653 scan hold cells of that stage. HOLD_MARGIN stays for the other
+# endpoints; the threshold swaps take the hops whose gap exceeds the margin.
+export SCAN_HOLD_MARGIN  = 5
 
 # ------------------------------------------------------------------------------
 # Routing
