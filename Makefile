@@ -105,7 +105,7 @@ scan: $(BUILD_DIR)/scan.odb
 # Placement
 # ------------------------------------------------------------------------------
 
-PLACE_SETTINGS := $(PLACE_DENSITY) $(PAD_SITES) $(PORT_BUDGET) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(DONT_USE_CELLS) \
+PLACE_SETTINGS := $(PLACE_DENSITY) $(PAD_SITES)$(if $(strip $(PAD_MASTERS)), $(PAD_MASTERS) $(PAD_MASTER_SITES)) $(PORT_BUDGET) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(DONT_USE_CELLS) \
                   $(SCAN_BUFFER) $(SYNC_FIRST_STAGES) $(SLEW_MARGIN)
 
 $(eval $(call content_key,global_place,$(BUILD_DIR)/scan.odb flow/global_place.tcl flow/scan_stitch.tcl flow/common.tcl $(SDC_FILES),$(PLACE_SETTINGS)))

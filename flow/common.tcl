@@ -47,8 +47,21 @@ proc read_constraints {} {
 # Every cell keeps PAD_SITES free sites on each side in legalization, as in
 # global placement; the padding lives in the session, so each stage that
 # legalizes sets it after reading its database.
+# Masters that match PAD_MASTERS keep PAD_MASTER_SITES.
 proc pad_cells {} {
   set_placement_padding -global -left $::env(PAD_SITES) -right $::env(PAD_SITES)
+  if {![info exists ::env(PAD_MASTERS)] || $::env(PAD_MASTERS) eq ""} return
+  set names {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      foreach pattern $::env(PAD_MASTERS) {
+        if {[string match $pattern [$master getName]]} { lappend names [$master getName]; break }
+      }
+    }
+  }
+  if {![llength $names]} { utl::error FLW 142 "PAD_MASTERS matches no master" }
+  set_placement_padding -masters $names -left $::env(PAD_MASTER_SITES) -right $::env(PAD_MASTER_SITES)
+  utl::info FLW 143 "[llength $names] masters padded by $::env(PAD_MASTER_SITES) sites"
 }
 
 proc pad_clock_cells {} {

@@ -94,6 +94,9 @@ export PLACE_DENSITY     = 0.50
 # Free sites on each side of every cell, in global placement and in every
 # legalization (flow/common.tcl, pad_cells); clock cells keep PAD_CLOCK_SITES.
 export PAD_SITES         = 1
+# Masters with poor pin access, padded more: none by default.
+export PAD_MASTERS       =
+export PAD_MASTER_SITES  = 2
 export PORT_BUDGET       = eco
 
 # Scan chains
