@@ -5,7 +5,7 @@
 source flow/common.tcl
 source flow/stage_timing.tcl
 source scripts/extraction.tcl
-source flow/held_route.tcl
+source eco/pin_neighbours.tcl
 
 read_db $::env(ECO_BASE)
 read_corner_libraries
@@ -357,7 +357,7 @@ reread_constraints
 report_links "Link ports repaired (global routing estimate)"
 
 # Routed nets whose low wires run over the pins of changed cells
-# (nets_over_pins in flow/held_route.tcl) lose their wires and get new
+# (nets_over_pins in eco/pin_neighbours.tcl) lose their wires and get new
 # global routes. Clock nets among them are routed again too, while the
 # clock cells and sinks stay.
 set neighbours [nets_over_pins [dict keys [changed_cells]]]
@@ -368,24 +368,22 @@ foreach net $neighbours {
 global_route
 utl::info FLW 117 "[llength $neighbours] nets over the pins of changed cells routed again"
 
-# Held nets are not routed, so the router cannot stop on a pin of an
-# untouched net without access (DRT-1231), as it did on routed blocks.
-# Passes after the fourth work only where violations are left, which is
-# cheap with the other nets held, so the ECO runs as many passes as the
-# routed-database stage of the base.
-# The nets that the router routes are named in a file for the repair
-# session (flow/route_repair.tcl), which checks their new wires against
-# their neighbours.
-set file [open $::env(BUILD_DIR)/reports/eco_route_nets.txt w]
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] ne "NULL"} continue
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-  puts $file [$net getName]
-}
+# The router's own incremental mode: every net that keeps its wires counts
+# as routed, the first passes route the nets without wires, and the later
+# passes repair what is left with every net an ordinary one, so the last
+# pass checks the new wires against all their neighbours. It runs until no
+# violation is left (the stage's time-out, ECO_ROUTE_TIMEOUT, fails it
+# otherwise); a route that ends with violations fails the stage, and its
+# database is kept beside it for diagnosis only.
+set report [stage_report eco_route_drc.rpt]
+detailed_route -output_drc $report -verbose 1
+set file [open $report]
+set violations [regexp -all -line {^\s*violation type:} [read $file]]
 close $file
-set held [hold_routed_nets]
-detailed_route -output_drc [stage_report eco_route_drc.rpt] -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1
-release_routed_nets $held
+if {$violations} {
+  write_db $::env(BUILD_DIR)/eco_failed.odb
+  utl::error FLW 144 "$violations router violations remain after the ECO's last pass ($report)"
+}
 check_antennas -report_file [stage_report eco_antennas.rpt]
 
 # ------------------------------------------------------------------------------

@@ -12,7 +12,7 @@ export ECO_PIN_LAYERS = M5 M7
 
 ECO_REVISION_SETTINGS := $(ECO_PIN_LAYERS) $(SOUTH_WEST_WIDTH) $(PORT_BUDGET) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) \
                 $(DONT_USE_CELLS) $(SLEW_MARGIN) $(SETUP_MARGIN) $(HOLD_MARGIN) $(HOLD_CELLS) $(PAD_CLOCK_SITES) \
-                $(ECO_ROUTE_ITERATIONS) $(FILL_CELLS) $(REPAIR_SETTINGS)
+                $(ECO_ROUTE_TIMEOUT) $(FILL_CELLS)
 
 .PHONY: eco check-eco check-eco-fault fresh-eco
 
@@ -22,7 +22,7 @@ ECO_REVISION_SETTINGS := $(ECO_PIN_LAYERS) $(SOUTH_WEST_WIDTH) $(PORT_BUDGET) $(
 
 # The ECO runs again when the base's routed database, the script, the pin
 # order or a setting that it reads changes.
-ECO_INPUTS := $(BUILD_DIR)/final.odb eco/xce_eco.tcl flow/held_route.tcl flow/route_repair.sh flow/route_repair.tcl $(ECO_PIN_ORDER) flow/common.tcl flow/stage_timing.tcl \
+ECO_INPUTS := $(BUILD_DIR)/final.odb eco/xce_eco.tcl eco/pin_neighbours.tcl $(ECO_PIN_ORDER) flow/common.tcl flow/stage_timing.tcl \
               scripts/extraction.tcl $(SDC_FILES)
 
 $(ECO_BUILD_DIR)/final.key: $(ECO_INPUTS) FORCE
@@ -31,15 +31,10 @@ $(ECO_BUILD_DIR)/final.key: $(ECO_INPUTS) FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # Two sessions of the script: the base's extraction, whose rewritten wires
-# are thrown away with its session, then the ECO itself; then the repair
-# sessions of the routed-database ECO (flow/route_repair.tcl), which check
-# the new wires against the held ones, mend what the check finds, fill, and
-# write final.def beside the database. Reports go under the ECO's own folder.
+# are thrown away with its session, then the ECO itself, which routes in
+# the router's incremental mode, fills, and writes final.def beside the
+# database. Reports go under the ECO's own folder.
 ECO_ENV := BUILD_DIR=$(ECO_BUILD_DIR) ECO_BASE=$(BUILD_DIR)/final.odb ECO_SPEF=$(ECO_BUILD_DIR)/base.spef
-
-ECO_REPAIR_ENV := BUILD_DIR=$(ECO_BUILD_DIR) REPAIR_NETS=$(ECO_BUILD_DIR)/reports/eco_route_nets.txt \
-                  REPORT_PREFIX=$(ECO_BUILD_DIR)/reports/eco_check LOG_PREFIX=$(ECO_LOG_DIR)/eco \
-                  WORK_DIR=$(ECO_BUILD_DIR)/repair DEF_OUT=$(ECO_BUILD_DIR)/final.def
 
 # As fresh-STAGE in the Makefile: the ECO's database and GDS, checked
 # without building
@@ -54,11 +49,10 @@ $(ECO_BUILD_DIR)/final.odb: $(ECO_BUILD_DIR)/final.key
 	@mkdir -p $(ECO_LOG_DIR) $(ECO_BUILD_DIR)/reports
 	$(ECO_ENV) ECO_STEP=extract $(OPENROAD) eco/xce_eco.tcl > $(ECO_LOG_DIR)/eco_extract.log 2>&1 \
 	  || { tail -20 $(ECO_LOG_DIR)/eco_extract.log; false; }
-	$(ECO_ENV) ECO_STEP=eco ECO_PIN_ORDER=$(ECO_PIN_ORDER) ECO_OUT=$(ECO_BUILD_DIR)/eco_route.odb $(OPENROAD) eco/xce_eco.tcl \
-	  > $(ECO_LOG_DIR)/eco.log 2>&1 || { tail -20 $(ECO_LOG_DIR)/eco.log; false; }
+	$(ECO_ENV) ECO_STEP=eco ECO_PIN_ORDER=$(ECO_PIN_ORDER) ECO_OUT=$@.tmp timeout $(ECO_ROUTE_TIMEOUT)m $(OPENROAD) eco/xce_eco.tcl \
+	  > $(ECO_LOG_DIR)/eco.log 2>&1 || { status=$$?; tail -20 $(ECO_LOG_DIR)/eco.log; \
+	  if [ $$status = 124 ]; then echo "the ECO did not end within $(ECO_ROUTE_TIMEOUT) minutes"; fi; false; }
 	rm $(ECO_BUILD_DIR)/base.spef
-	OPENROAD="$(OPENROAD)" $(ECO_REPAIR_ENV) STAGE_IN=$(ECO_BUILD_DIR)/eco_route.odb STAGE_OUT=$@.tmp \
-	  flow/route_repair.sh | tee $(ECO_LOG_DIR)/eco_repair.log
 	mv $@.tmp $@
 
 $(ECO_BUILD_DIR)/final.def: $(ECO_BUILD_DIR)/final.odb

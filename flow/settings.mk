@@ -198,26 +198,10 @@ export ROUTING_ADJUSTMENT = M2 0.45 M3 0.40 M4 0.20 M5 0.15 M6 0.15 M7 0.10
 export ROUTE_TIMEOUT     = 240
 export FILL_CELLS        = $(foreach vt,$(VT_TAGS),FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
 
-# Last pass of the I/O ECO's detailed routing (eco/xce_eco.tcl).
-export ECO_ROUTE_ITERATIONS = 10
-
-# Route check and repair after the I/O ECO (flow/route_repair.sh):
-# the most repair rounds, the halo in um around each marker within which
-# the repair keeps the nets as ordinary routed nets (0: none), and which
-# marker nets are drawn afresh (0: none, they keep their wires; 1: every
-# one; 2: the net of each marker with the fewest pins). The router neither
-# reports nor repairs corner spacing, so a repair that keeps the wires
-# leaves those markers and rounds lower them slowly (run 33: 200, 101, 77,
-# 70). From the same 89 markers between two nets, drawing both nets afresh
-# (run 34) left 90, 78 of them new ones next to held wires, and drawing
-# one net of each (run 36) left 40. Six rounds (run 37) left 27, and
-# sign-off's routing check 3 markers where run 31's one round left 33. A
-# halo (runs 32 and 35) gave the router thousands of violations where
-# ordinary wires meet held ones and stopped it with DRT-1231.
-export REPAIR_ROUNDS        = 6
-export REPAIR_HALO          = 0
-export REPAIR_REROUTE       = 2
-REPAIR_SETTINGS := $(REPAIR_ROUNDS) $(REPAIR_HALO) $(REPAIR_REROUTE)
+# The I/O ECO (eco/xce_eco.tcl) moves pins and routes its changed nets in
+# the router's incremental mode until no violation is left; an ECO that has
+# not ended after this many minutes fails.
+export ECO_ROUTE_TIMEOUT = 120
 
 # Threshold swaps on the routed database (flow/threshold_swap.tcl): setup
 # margin at SS and hold margin in ps on its extraction, which equals

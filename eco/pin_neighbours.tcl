@@ -1,14 +1,6 @@
 # ==============================================================================
-# held_route.tcl : route only the nets that a routed-database ECO changed
+# pin_neighbours.tcl : routed nets over the pins of cells that an ECO changed
 # ==============================================================================
-
-# The I/O ECO on the routed base (eco/xce_eco.tcl) routes a few hundred nets among some
-# 80,000 that keep their wires. Left in place, those wires made the router
-# rebuild every tile of the die in each pass (34 GB and 73 minutes a pass on
-# 4 threads, run 19's base), and it stopped on pins of untouched nets
-# without an access point (DRT-1231, run 21). The nets that keep their
-# wires are therefore held as special wiring, without guides, while the
-# router runs, and get both back after.
 
 # The path iterator hides the router's patches (RECT in the DEF: minimum
 # area and end-of-line fills at a point of the wire), so they are decoded
@@ -37,72 +29,6 @@ proc wire_patches {wire} {
   }
   odb::delete_dbWireDecoder $decoder
   return $patches
-}
-
-# The base router's access points go first, because the router crashed
-# writing its own over them. Nets named in keep (a dict) stay as they are.
-# Returns what release_routed_nets needs.
-proc hold_routed_nets {{keep {}}} {
-  set block [ord::get_db_block]
-  foreach point [$block getAccessPoints] {
-    odb::dbAccessPoint_destroy $point
-  }
-  set path  [odb::new_dbWirePath]
-  set step  [odb::new_dbWirePathShape]
-  set walk  [odb::new_dbWirePathItr]
-  set held {}
-  foreach net [$block getNets] {
-    set wire [$net getWire]
-    if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK} || $wire eq "NULL"} continue
-    if {[dict exists $keep [$net getName]]} continue
-    set swire [odb::dbSWire_create $net ROUTED]
-    $walk begin $wire
-    while {[$walk getNextPath $path]} {
-      while {[$walk getNextShape $step]} {
-        set shape [odb::dbWirePathShape_shape_get $step]
-        if {[$shape isVia]} {
-          set via [$shape getTechVia]
-          if {$via eq "NULL"} { set via [$shape getVia] }
-          set box [$via getBBox]
-          odb::dbSBox_create $swire $via [expr {[$shape xMin] - [$box xMin]}] [expr {[$shape yMin] - [$box yMin]}] NONE
-        } else {
-          odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
-        }
-      }
-    }
-    foreach patch [wire_patches $wire] {
-      odb::dbSBox_create $swire {*}$patch NONE
-    }
-    set guides {}
-    foreach guide [$net getGuides] {
-      set box [$guide getBox]
-      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
-        [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
-    }
-    $net clearGuides
-    $wire detach
-    $net setSpecial
-    dict set held $net [list $wire $guides]
-  }
-  utl::info FLW 118 "[dict size $held] routed nets held while the router runs"
-  return $held
-}
-
-proc release_routed_nets {held} {
-  dict for {net entry} $held {
-    lassign $entry wire guides
-    foreach swire [$net getSWires] {
-      odb::dbSWire_destroy $swire
-    }
-    $net clearSpecial
-    $wire attach $net
-    foreach guide $guides {
-      lassign $guide layer via_layer x0 y0 x1 y1 congested on_term jumper
-      set guide [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
-      $guide setIsConnectedToTerm $on_term
-      $guide setIsJumper $jumper
-    }
-  }
 }
 
 # Routed nets, other than those of the pins themselves, whose wires or
