@@ -88,9 +88,9 @@ note [format "before: setup %.1f ps at SS, hold %.1f ps at FF" $setup_before $ho
 # ------------------------------------------------------------------------------
 
 # Each SRAM clock pin must lead the mean register leaf by 45 to 100 ps
-# (finding R8). The ECO stage sets the macros' clock buffers on estimated
-# wires for its new ones; run 21 ended with 2 macros above 100 ps at SS and
-# one under 45 ps at FF. The threshold twin of a macro's own clock buffer
+# (finding R8). The tree stage sets the macros' clock buffers on estimated
+# wires; run 21 ended with 2 macros above 100 ps at SS and one under 45 ps at
+# FF, and run 39 (no routed-database repair) with three under 45 ps at FF. The threshold twin of a macro's own clock buffer
 # shifts that macro's clock alone, on the same wires: a regular-threshold
 # buffer is slower. Each buffer whose macro lies outside 46.5 to 97 ps takes
 # its twin if that brings every pin it drives inside, and hold at either
@@ -206,9 +206,10 @@ set swaps [setup_swaps setup {worst max slow}]
 # The ECO's budgets on the AXI ports. The I/O ECO may change at most 3% of
 # the instances and add no latency, and the AXI pins and their registers
 # stay where they are, so the base must meet the ECO's AXI budgets as
-# routed (requirements, section 5; flow/settings.mk, PORT_BUDGET). The ECO stage
-# repairs hold against them on estimated wires, and in run 30 its hold
-# cells left an AXI read data input at -1.7 ps under them as extracted.
+# routed (requirements, section 5; flow/settings.mk, PORT_BUDGET). The
+# global-route stage repairs hold against them on estimated wires; in run 30
+# the routed-database repair of the time left an AXI read data input at
+# -1.7 ps under them as extracted.
 # With the ECO's budgets in the constraints, the worst AXI input or output
 # path is mended by the same swaps.
 set ::port_budget eco

@@ -145,3 +145,189 @@ other endpoints keep ``HOLD_MARGIN`` = 10 ps: the repair runs at 5 ps on
 every endpoint, then, with the scan inputs' hold checks set aside by a
 flow-only exception that is removed after it, at 10 ps on the rest.
 Hops whose gap exceeds the margin are left to the threshold swaps.
+
+3 Placement trials
+==================
+
+Three trials start from the same synthesis (run 31's netlist, whose key
+still holds) and build floorplan to global route on 6 threads (trial C
+on 4), side by side; their times are not the flow's. Each stage key
+names the trial's settings. Trial D is run 31's own tree database with
+the new global-route stage (scan margin 5 ps, no padding).
+
+=================================  ============  ============  ============  ====================  ============
+Figure                             Run 31        Run 39 (A)    Run 40 (B)    Run 41 (C)            Run 42 (D)
+=================================  ============  ============  ============  ====================  ============
+Target density                     0.60          0.50          0.60          0.50                  0.60
+Padding in legalization (sites)    none          1             1             1; 2 on 11 families   none
+Scan / other hold margin (ps)      10 / 10       5 / 10        10 / 10       5 / 10                5 / 10
+Bins of 10 um over 0.6             36            1             n/m           n/m                   36
+Setup, tree stage (ps)             +1.4          -3.4          -19.4         -5.0                  +1.4
+Setup, end of global route (ps)    -3.2          -29.6         -24.4         -8.8                  -3.1
+Hold, end of global route (ps)     -11.2         -16.7         -1.1          -34.2                 -13.7
+Global-route wire length (um)      933,108       1,001,175     945,448       1,003,705             n/m
+Hold cells after the tree          3,579         3,591         4,360         n/m                   3,579
+Hold cells after global route      8,722         5,766         9,451         n/m                   n/m
+... of them on scan inputs         6,828         4,083         7,461         n/m                   n/m
+First detailed pass, violations    27,692        28,985        not run       not run               not run
+First pass, minutes / peak GB      37.9 / 34.6   28.4 / 35.5
+=================================  ============  ============  ============  ====================  ============
+
+(n/m: not measured; run 42 keeps run 31's placement and tree. Timing figures are the stage's own, on the
+global-route estimate at the slow and fast corners.)
+
+The spread placement did what it was meant to: trial A's bins over 0.6
+fell from 36 to one, and 119 bins now sit at 0.4 to 0.5. Its first
+detailed pass did not gain from it: 28,985 violations against 27,692,
+with more M4 metal spacing (1,819 against 1,411) on 7% more wire. The
+markers of run 31's first pass crowd where the cells crowd, but the
+count follows the cells and pins, not the density: spreading them moves
+the markers with them. Padding every cell in legalization cost setup at
+global route (trial B, -24.4 ps against -3.2 ps, with nothing else
+changed) and added 729 hold cells. The scan hold margin did what the
+measurement promised: trial A's global-route stage added 1,574 hold
+cells on scan inputs where run 31's added 4,653 (2,956 fewer hold cells
+in all), and its hold repair at the stage took a fraction of the time.
+
+4 Run 39: the full route to zero, no wire change after it
+=========================================================
+
+Trial A's global-route database was routed by the new route stage
+(commit ``1fcd22b``, 12 threads, nothing else heavy on the machine):
+no pass cap, a 240-minute time-out and any violation left failing the
+stage. It ended with no violation after 49 passes (numbered up to 60;
+the router skips numbers), in 170 minutes at a 39.9 GB peak:
+
+======  ===============  ===========  ========  =======
+Pass    Kind             Violations   Minutes   Threads
+======  ===============  ===========  ========  =======
+0       optimization     28,985       28.4      11.0
+1       optimization     3,199        42.9      11.0
+2       optimization     1,602        27.4      10.4
+3       optimization     45           14.3      10.0
+4       guides tiles     12           9.3       1.9
+5       guides tiles     12           3.7       1.5
+6       stubborn tiles   1            16.3      11.7
+7-59    all three        1 to 3       25.2      1 to 11
+60      stubborn tiles   0            2.1       11.1
+======  ===============  ===========  ========  =======
+
+Passes 1 to 3 left fewer violations than run 31's (3,199, 1,602 and 45
+against 3,375, 2,037 and 57), and the four optimization passes took
+113 minutes against 124. The last 45 violations took 57 minutes: the
+guides-tiles passes run on one or two threads, and one or two M2 metal
+spacing violations stood from pass 6 to pass 59 while the router cycled
+through its strategies. Run 14's fifth pass (the first in guide tiles),
+which had not ended after 34 minutes, was the reason for the cap; here
+the same pass took 9 minutes.
+
+The threshold-swap stage then read the routed database with its
+extraction (7 minutes, 3.3 GB), with fill placed by the route stage:
+
+=========================================  ==========================
+Figure (extracted, func, base budgets)     Run 39
+=========================================  ==========================
+Setup at SS before / after the swaps       +2.5 / +17.9 ps (11 swaps)
+AXI inputs at the ECO budgets              -14.6 to +5.1 ps (10 swaps)
+Slew misses                                0
+Hold at FF before / after the swaps        -13.9 / -19.2 ps (56 swaps)
+Hold endpoints left under 0                about 20, all on
+                                           ``u_axi_rd`` (R data and
+                                           ``pte_err``), no low-threshold
+                                           cell on their paths
+SRAM clock advance                         3 of 26 pins under 45 ps at
+                                           FF (42.0, 42.1, 44.4 ps);
+                                           two swaps taken back for hold
+=========================================  ==========================
+
+The AXI read-data input paths are the endpoints that the global-route
+stage's hold repair could not mend (-17.3 ps on its estimate, "unable to
+repair all hold checks within margin"): at the ECO's budgets their setup
+at SS leaves no room for a delay cell, which costs about three times at
+SS what it buys at FF. In run 31 the routed-database ECO stage mended
+them on the extraction; with that stage gone, nothing does yet. The three
+SRAM taps were likewise moved by that stage before.
+
+5 Sign-off of run 39's base
+===========================
+
+``signoff run signoff/xce.toml --only
+routing,drc,slack,lvs,electrical,clocks,antenna,placement,macros,grid``
+(signoff 1.6d, ``-j 8``, its own ``--out``) on run 39's final database
+and GDS:
+
+==============  ======  =====================================================
+Check           Result  Figure
+==============  ======  =====================================================
+``routing``     pass    0 markers, 0 opens, 0 shorts; 840,787 um of wire,
+                        867,203 vias (it failed only on the pending row
+                        that asked for markers)
+``drc``         pass    no class beyond a stock block's in the 126 of 630
+                        windows that the deck ran (failed only on the
+                        pending row)
+``lvs``         pass    7 of 7
+``electrical``  pass    19 of 19
+``slack``       fail    setup func and capture SS / TT / FF +17.9 / +230.2
+                        / +274.7 ps, shift +333.2 / +609.7 / +759.9 ps;
+                        hold SS +3.4, TT +4.0, FF -19.0 ps in every mode
+                        (30 of 37,051 endpoints, -132 ps in all, from
+                        ``m_axi_rresp[1]`` to ``u_axi_rd.pte_err`` and the
+                        read-data registers)
+``clocks``      fail    clock-pin slew 76.4 ps at TT on 3 of 17,525 pins
+                        (``u_line_seq.stage_strb_last[3][5]`` and two
+                        beside it; limit 60); port skew 49.4 ps at SS
+                        (limit 58.8); skew 123.9 ps
+placement,      pass    4, 11 and 7 items
+macros, grid
+==============  ======  =====================================================
+
+The own checks on the same database: utilization 51.4%, 79,631
+standard cells, SLVT 0 (``scripts/cell_mix.tcl``); port registers -43.4
+to +42.0 ps from the mean at SS (``scripts/port_clock.tcl``); interface
+slack at the base budgets AXI in +123.1 and out +182.3 ps, at the ECO
+budgets +5.1 and +64.3 ps (``scripts/port_slack.tcl``); floorplan,
+pins, keep-outs and 16 scan chains pass (``scripts/check_floorplan.tcl``);
+SRAM clock advance fails on 3 of 26 pins, ``g_buffer[3]`` wclk and rclk
+at 42.0 and 42.1 ps and ``u_xlate_dst.g_way[3]`` at 44.4 ps at FF
+(``scripts/sram_clock_advance.tcl``). Hold cells: 5,766 (4,083 on scan
+inputs, 164 on other register inputs, 1,519 on other cells), against
+8,785 (6,858 on scan inputs) in run 31. Power, IR, scan shift, the reset
+simulation and the bench were not run on this database.
+
+So the structure this record set out to change does what it should for
+routing: the full route converges on its own, and with no wire drawn
+after it the routing and DRC checks are clean. What the removed ECO
+stage did for timing has to move ahead of the route, as the next step:
+the AXI read-data inputs' hold (a repair that may trade setup at the ECO
+budgets against hold, or a path of its own for those inputs), the SRAM
+taps of ``g_buffer[3]`` and ``g_way[3]`` (the tree stage aims at its
+estimate; 45 ps at FF is the bound they miss), and the three slow clock
+pins, whose leaf the spread placement lengthened.
+
+6 The ECO revision in the router's incremental mode
+===================================================
+
+``eco/xce_eco.tcl`` now leaves every unchanged net with its wires and
+calls the router once, without held nets or repair rounds: the nets
+without wires (the moved port nets, the changed cells' nets and the 252
+nets over their pins) are routed in the first pass, and later passes
+repair with every net an ordinary one. Its first build on run 39's final
+database (commit ``5dd5dea``, 12 threads) was started beside run 39's
+sign-off, reached 20% of its first pass with no violation after 5.4
+minutes, and was ended by the kernel's out-of-memory killer at 36.7 GB
+(it had been given the first place in that queue, so that the sign-off
+went on). The change count of that run was 18 resized, 341 moved and 4
+added cells. A second build started once the sign-off had ended; its
+result is not part of this record.
+
+7 Time
+======
+
+Run 39's detailed route took 170 minutes on 12 threads, 46 minutes more
+than run 31's cut route, and 57 of them went to the last 45 violations.
+With run 31's times for the other stages (synthesis to placement 9,
+clock tree 15, global route 66, swaps 7) the base alone reaches GDS in
+about 4.5 hours, before any sign-off: the flow does not yet meet the
+5-hour bound to both verdicts. The global-route stage on 6 threads
+beside other trials took 33 minutes in run 39 (its hold repair shorter
+with the scan margin); its time on 12 threads alone was not measured.

@@ -38,3 +38,7 @@ run,netlist,stage,wns_ps,tns_ps,hold_ps,overflow_tiles,drc,area_um2,cells,record
 36,full RTL (tracker 16),"trial repair round from run 31's repaired database with the net of each checker marker with the fewest pins routed afresh",,,,0,"two-net checker markers 89 before, 40 after (15 stood, 25 new)",,82203,19_power_and_route_rounds.rst
 37,full RTL (tracker 16),"make gds of 1e5a9bd from run 31's ECO-stage database (six route repair rounds); sign-off routing, drc, slack, lvs and electrical",14.4,0.0,2.4,0,"checker markers between two nets or on an ECO net: 200, 101, 48, 31, 31, 28, 27; 3 routing markers; 1 judged DRC; LVS clean",,82203,19_power_and_route_rounds.rst
 38,full RTL (tracker 16),"trial repair round from run 37's last database with the other net of each standing marker routed afresh",,,,0,"two-net checker markers 19 before, 21 after (12 stood, 9 new)",,82203,19_power_and_route_rounds.rst
+39,full RTL (tracker 16),"1fcd22b's flow (density 0.50, one-site padding, scan hold margin 5 ps) from floorplan, route with no pass cap (zero violations after 49 passes, 170 min) and threshold swaps; sign-off routing, drc, slack, lvs, electrical, clocks, placement, macros, grid",17.9,0.0,-19.0,0,"router 0; routing pass; drc pass (126 windows); LVS clean",,79631,20_route_at_its_cause.rst
+40,full RTL (tracker 16),"trial to global route: one-site padding in legalization only (density 0.60, hold margins 10/10)",-24.4,-238.7,-1.1,0,not routed,,,20_route_at_its_cause.rst
+41,full RTL (tracker 16),"trial to global route: as run 39 with two-site padding on 11 cell families of poor pin access",-8.8,-44.4,-34.2,0,not routed,,,20_route_at_its_cause.rst
+42,full RTL (tracker 16),"trial global route on run 31's tree database with the scan hold margin of 5 ps",-3.1,-3.1,-13.7,0,not routed,,,20_route_at_its_cause.rst
