@@ -317,8 +317,13 @@ sign-off, reached 20% of its first pass with no violation after 5.4
 minutes, and was ended by the kernel's out-of-memory killer at 36.7 GB
 (it had been given the first place in that queue, so that the sign-off
 went on). The change count of that run was 18 resized, 341 moved and 4
-added cells. A second build started once the sign-off had ended; its
-result is not part of this record.
+added cells. A second build started once the sign-off had ended, alone on the
+machine but for a CI run. Its first pass routed the nets without wires
+and re-read the whole die: 5,670 violations in 29.1 minutes at a 39.5
+GB peak (M2 metal spacing 2,181, M1 metal spacing 1,116, M3 shorts 460,
+M2 shorts 379), about what run 21's incremental route left (5,605). Its
+second pass was running when this record was written, so the ECO
+revision has no verdict on the current flow.
 
 7 Time
 ======
