@@ -123,10 +123,10 @@ place: $(BUILD_DIR)/place.odb
 # Clock tree
 # ------------------------------------------------------------------------------
 
-CLOCK_SETTINGS := $(CLOCK_GATE_SINKS) $(CLOCK_GATE_CELL) $(CLOCK_BALANCE_CELL) $(CLOCK_BALANCE_STEP) $(CLOCK_BALANCE_PASSES) $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) \
+CLOCK_SETTINGS := $(CLOCK_GATE_SINKS) $(CLOCK_GATE_CELL) $(CLOCK_BALANCE_CELL) $(CLOCK_BALANCE_STEP) $(CLOCK_BALANCE_PASSES) $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_BUF_DISTANCE) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) \
                   $(SRAM_CLOCK_BUFFER) $(SRAM_ADVANCE_SLOW) $(SRAM_ADVANCE_TOLERANCE) \
                   $(SRAM_ADVANCE_MIN_FAST) $(SRAM_TAP_REACH) $(SRAM_TAP_PASSES) $(SETUP_MARGIN) $(HOLD_MARGIN) $(HOLD_CELLS) \
-                  $(CLOCK_LEAF_SLEW) $(CLOCK_LEAF_PASSES) $(PAD_CLOCK_SITES) $(SCAN_REORDER_WINDOW) $(TREE_HOLD_MARGIN) \
+                  $(CLOCK_LEAF_SLEW) $(CLOCK_LEAF_PASSES) $(CLOCK_TRUNK_REACH) $(CLOCK_TRUNK_PASSES) $(PAD_CLOCK_SITES) $(SCAN_REORDER_WINDOW) $(TREE_HOLD_MARGIN) \
                   $(PORT_LEAF_EARLY)
 
 $(eval $(call content_key,clock_tree,$(BUILD_DIR)/place.odb flow/clock_tree.tcl flow/clock_gates.tcl flow/clock_leaves.tcl flow/scan_reorder.tcl flow/port_leaves.tcl flow/stage_timing.tcl flow/common.tcl $(SDC_FILES),$(PLACE_SETTINGS) $(CLOCK_SETTINGS)))
@@ -139,12 +139,18 @@ clock_tree: $(BUILD_DIR)/clock_tree.odb
 # Routing
 # ------------------------------------------------------------------------------
 
-GLOBAL_ROUTE_SETTINGS := $(ROUTING_ADJUSTMENT) $(SETUP_MARGIN) $(HOLD_MARGIN) $(SCAN_HOLD_MARGIN) $(PAD_CLOCK_SITES)
+GLOBAL_ROUTE_SETTINGS := $(ROUTING_ADJUSTMENT) $(SETUP_MARGIN) $(HOLD_MARGIN) $(SCAN_HOLD_MARGIN) $(PAD_CLOCK_SITES) $(CTS_BUFFERS) $(PORT_LEAF_LATE)
 ROUTE_SETTINGS := $(GLOBAL_ROUTE_SETTINGS) $(ROUTE_TIMEOUT) $(FILL_CELLS)
 
-$(eval $(call content_key,global_route,$(BUILD_DIR)/clock_tree.odb flow/global_route.tcl flow/stage_timing.tcl flow/common.tcl $(SDC_FILES),$(PLACE_SETTINGS) $(GLOBAL_ROUTE_SETTINGS)))
+$(eval $(call content_key,global_route,$(BUILD_DIR)/clock_tree.odb flow/global_route.tcl flow/clock_leaves.tcl flow/port_leaves.tcl flow/stage_timing.tcl flow/common.tcl $(SDC_FILES),$(PLACE_SETTINGS) $(GLOBAL_ROUTE_SETTINGS)))
+# Two sessions: the clock corrections on a first global route
+# (GRT_STEP=clock), then the stage itself on their database.
 $(BUILD_DIR)/global_route.odb: $(BUILD_DIR)/global_route.key
-	$(call openroad_stage,$(BUILD_DIR)/clock_tree.odb,global_route)
+	@mkdir -p $(LOG_DIR) $(REPORT_DIR)
+	GRT_STEP=clock STAGE_IN=$(BUILD_DIR)/clock_tree.odb STAGE_OUT=$(BUILD_DIR)/clock_corrected.odb $(OPENROAD) flow/global_route.tcl \
+	  > $(LOG_DIR)/global_route_clock.log 2>&1 || { tail -20 $(LOG_DIR)/global_route_clock.log; false; }
+	$(call openroad_stage,$(BUILD_DIR)/clock_corrected.odb,global_route)
+	rm $(BUILD_DIR)/clock_corrected.odb
 
 $(eval $(call content_key,routed,$(BUILD_DIR)/global_route.odb flow/detail_route.tcl flow/common.tcl $(SDC_FILES),$(PLACE_SETTINGS) $(ROUTE_SETTINGS)))
 $(BUILD_DIR)/routed.odb: $(BUILD_DIR)/routed.key

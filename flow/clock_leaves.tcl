@@ -116,3 +116,106 @@ proc clock_leaves::split_leaves {target passes report_file} {
   close $report
   return $serial
 }
+
+# A register whose clock pin hangs on a trunk net, among buffers and gates,
+# is left out of the leaf split above. Run 39's sign-off read 76.4 ps of
+# clock-pin slew at TT (limit 60) on such a register: one flop on a
+# level-3 trunk of the register tree with 8 buffers and 240 um of routed
+# wire over 154 um. Each such register gets a leaf buffer of its own,
+# placed at the register.
+proc clock_leaves::trunk_registers {cell_name report_file} {
+  set block  [ord::get_db_block]
+  set master [[ord::get_db] findMaster $cell_name]
+  if {$master eq "NULL"} { utl::error FLW 71 "no master $cell_name for trunk registers" }
+  set report [open $report_file w]
+  puts $report "# registers on clock trunks, each given a leaf buffer ($cell_name)"
+  set serial 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} continue
+    set buffers 0
+    set registers {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} continue
+      set inst_master [[$iterm getInst] getMaster]
+      if {[$inst_master isBlock] || [regexp {^(BUF|INV|ICG|CKINV)} [$inst_master getName]]} {
+        incr buffers
+      } elseif {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+        lappend registers $iterm
+      }
+    }
+    if {!$buffers || ![llength $registers]} continue
+    foreach iterm $registers {
+      set register [$iterm getInst]
+      set leaf   [odb::dbInst_create $block $master trunk_leaf_$serial]
+      set output [odb::dbNet_create $block trunk_leaf_${serial}_out]
+      $output setSigType CLOCK
+      [$leaf findITerm A] connect $net
+      [$leaf findITerm Y] connect $output
+      $iterm disconnect
+      $iterm connect $output
+      $leaf setLocation {*}[$register getLocation]
+      $leaf setPlacementStatus PLACED
+      puts $report [format "%-56s %-40s %3d buffers" [$register getName] [$net getName] $buffers]
+      incr serial
+    }
+  }
+  puts $report "$serial registers given a leaf buffer"
+  utl::info FLW 72 "$serial registers on clock trunks given a leaf buffer"
+  close $report
+  return $serial
+}
+
+# Trunks split where their loads lie too far from their buffer. The tree
+# builder placed run 39's level-3 register-tree buffers in the die's centre
+# column and ran each trunk to loads up to 159 um away; on one, 12 loads and
+# 232 um of routed wire put the far leaves 83 ps after the buffer at SS,
+# which the placement estimate saw as about 25. While a trunk (a clock net
+# driven by a buffer whose loads include a buffer or a gate) reaches farther
+# than reach um from its buffer, its loads are halved as a leaf's are, and
+# the far half moves to a copy of the buffer at its centre.
+proc clock_leaves::split_trunks {reach passes report_file} {
+  set block [ord::get_db_block]
+  set report [open $report_file w]
+  puts $report "# clock trunks reaching over $reach um from their buffer, split by location"
+  puts $report [format "%-5s %-64s %10s %7s" pass "trunk net" "reach (um)" loads]
+  set serial 0
+  for {set pass 0} {$pass < $passes} {incr pass} {
+    set split 0
+    set worst 0
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "CLOCK"} continue
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} continue
+      set buffer [$driver getInst]
+      if {![regexp {^BUF} [[$buffer getMaster] getName]]} continue
+      set trunk 0
+      set loads 0
+      set far 0
+      lassign [$buffer getLocation] bx by
+      foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} continue
+        set load_master [[$iterm getInst] getMaster]
+        if {[$load_master isBlock] || [regexp {^(BUF|INV|ICG|CKINV)} [$load_master getName]]} { set trunk 1 }
+        lassign [[$iterm getInst] getLocation] x y
+        set far [expr {max($far, abs($x - $bx) + abs($y - $by))}]
+        incr loads
+      }
+      set far [ord::dbu_to_microns $far]
+      if {!$trunk || $loads < 2} continue
+      set worst [expr {max($worst, $far)}]
+      if {$far <= $reach} continue
+      if {[split $net $buffer trunk_$serial]} {
+        puts $report [format "%-5d %-64s %10.1f %7d" $pass [$net getName] $far $loads]
+        incr split
+        incr serial
+      }
+    }
+    utl::info FLW 73 "clock trunk pass $pass: worst reach [format %.1f $worst] um, $split split"
+    puts $report "pass $pass: worst reach [format %.1f $worst] um, $split split"
+    if {!$split} break
+  }
+  close $report
+  return $serial
+}

@@ -55,11 +55,16 @@ foreach inst [$block getInsts] {
 # ------------------------------------------------------------------------------
 
 repair_clock_inverters
+set cts_options {}
+if {$::env(CTS_BUF_DISTANCE) ne ""} { lappend cts_options -distance_between_buffers $::env(CTS_BUF_DISTANCE) }
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
   -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
-  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -repair_clock_nets -dont_use_dummy_load
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -repair_clock_nets -dont_use_dummy_load {*}$cts_options
 
 set_propagated_clock [all_clocks]
+clock_leaves::split_trunks $::env(CLOCK_TRUNK_REACH) $::env(CLOCK_TRUNK_PASSES) [stage_report clock_trunks.rpt]
+pad_clock_cells
+detailed_placement
 clock_leaves::split_leaves $::env(CLOCK_LEAF_SLEW) $::env(CLOCK_LEAF_PASSES) [stage_report clock_leaves.rpt]
 pad_clock_cells
 detailed_placement

@@ -24,6 +24,35 @@ pin_access
 global_route -congestion_iterations 50 -congestion_report_file [stage_report congestion.rpt] -verbose
 
 # ------------------------------------------------------------------------------
+# Clock corrections on the global-routing estimate
+# ------------------------------------------------------------------------------
+
+# The tree stage sees its trunks through the placement estimate, which on
+# run 39 put the far leaves of the long register-tree trunks up to 57 ps
+# earlier than global routing and extraction did. In a session of its own
+# (GRT_STEP=clock), the tree database is routed globally, registers on
+# trunks get leaf buffers of their own, and the leaves of late port
+# registers are fed from copies of their trunk buffers (flow/clock_leaves.tcl,
+# flow/port_leaves.tcl). The cells are legalized and the database written;
+# the stage's own session then routes it again from the start, since the
+# repairs refuse to run on an estimate that the netlist edits left behind.
+if {[info exists ::env(GRT_STEP)] && $::env(GRT_STEP) eq "clock"} {
+  source flow/clock_leaves.tcl
+  source flow/port_leaves.tcl
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -global_routing
+  set corrected [clock_leaves::trunk_registers [lindex $::env(CTS_BUFFERS) 0] [stage_report trunk_registers.rpt]]
+  incr corrected [port_leaves::late $::env(PORT_LEAF_LATE) [stage_report port_leaves_late.rpt]]
+  pad_clock_cells
+  detailed_placement
+  check_placement -verbose
+  global_connect
+  utl::info FLW 97 "$corrected clock corrections"
+  write_stage
+  exit
+}
+
+# ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
 

@@ -91,3 +91,94 @@ proc port_leaves::balance {cell_name step early passes report_file} {
   }
   close $report
 }
+
+# Leaves of port registers that arrive more than late ps after the mean at
+# FF on the global-routing estimate are fed from a copy of their trunk
+# buffer. On run 39 the tree's placement estimate put the AXI R registers of
+# one leaf at -14 / +3 ps from the mean at SS / FF, and global routing at
+# +43 / +54 ps: their leaf hung 107 um from its trunk buffer, on a trunk of
+# 12 loads and 232 um of routed wire, and hold at FF failed on its inputs
+# by up to 19 ps where setup at SS left no room for delay cells. The late
+# leaves of one trunk move together to one copy of its buffer, fed from that
+# buffer's input and placed halfway between it and their centre.
+proc port_leaves::late {late report_file} {
+  set block  [ord::get_db_block]
+  set report [open $report_file w]
+  puts $report "# leaves of port registers more than $late ps after the mean at FF, fed from a copy of their trunk buffer"
+  puts $report [format "%-48s %-32s %9s %9s" "leaf buffer" "trunk buffer" "SS ps" "FF ps"]
+  set arrivals {}
+  set sinks {}
+  set pins {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+    dict set arrivals [get_full_name $pin] [dict map {corner time} $corners { expr {1e12 * $time} }]
+    dict set sinks [get_full_name [$pin instance]] [get_full_name $pin]
+    dict set pins [get_full_name $pin] $pin
+  }
+  foreach corner {slow fast} {
+    set sum 0.0
+    dict for {name entry} $arrivals { set sum [expr {$sum + [dict get $entry $corner]}] }
+    set mean($corner) [expr {$sum / [dict size $arrivals]}]
+  }
+
+  # the latest port register of each leaf buffer
+  set leaves {}
+  foreach name [port_leaves::port_registers $sinks] {
+    set deviation [expr {[dict get $arrivals $name fast] - $mean(fast)}]
+    if {$deviation <= $late} continue
+    set net [[sta::sta_to_db_pin [dict get $pins $name]] getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} continue
+    set key [[$driver getInst] getName]
+    if {![dict exists $leaves $key] || $deviation > [lindex [dict get $leaves $key] 1]} {
+      dict set leaves $key [list [expr {[dict get $arrivals $name slow] - $mean(slow)}] $deviation]
+    }
+  }
+
+  # late leaves by trunk buffer
+  set trunks {}
+  dict for {name deviations} $leaves {
+    set leaf [$block findInst $name]
+    set trunk_driver [[[$leaf findITerm A] getNet] getFirstOutput]
+    if {$trunk_driver eq "NULL"} continue
+    set trunk_buffer [$trunk_driver getInst]
+    if {![regexp {^BUF} [[$trunk_buffer getMaster] getName]]} continue
+    dict lappend trunks [$trunk_buffer getName] $leaf
+    puts $report [format "%-48s %-32s %+9.1f %+9.1f" $name [$trunk_buffer getName] {*}$deviations]
+  }
+
+  set serial 0
+  set moved 0
+  dict for {name group} $trunks {
+    set trunk_buffer [$block findInst $name]
+    set trunk [[$trunk_buffer findITerm Y] getNet]
+    # a trunk whose every load is late gains nothing from a copy
+    if {[llength $group] >= [llength [$trunk getITerms]] - 1} continue
+    set copy   [odb::dbInst_create $block [$trunk_buffer getMaster] port_leaf_feed_$serial]
+    set output [odb::dbNet_create $block port_leaf_feed_${serial}_out]
+    $output setSigType CLOCK
+    [$copy findITerm A] connect [[$trunk_buffer findITerm A] getNet]
+    [$copy findITerm Y] connect $output
+    set sx 0
+    set sy 0
+    foreach leaf $group {
+      set input [$leaf findITerm A]
+      $input disconnect
+      $input connect $output
+      lassign [$leaf getLocation] x y
+      incr sx $x
+      incr sy $y
+      incr moved
+    }
+    lassign [$trunk_buffer getLocation] x0 y0
+    set cx [expr {$sx / [llength $group]}]
+    set cy [expr {$sy / [llength $group]}]
+    $copy setLocation [expr {($x0 + $cx) / 2}] [expr {($y0 + $cy) / 2}]
+    $copy setPlacementStatus PLACED
+    puts $report "port_leaf_feed_$serial: copy of $name for [llength $group] leaves"
+    incr serial
+  }
+  puts $report "[dict size $leaves] late leaves, $moved fed from $serial copies of their trunk buffers"
+  utl::info FLW 96 "port leaves over $late ps late at FF: [dict size $leaves], $moved fed from $serial trunk copies"
+  close $report
+  return $serial
+}

@@ -121,12 +121,23 @@ export CLOCK_BALANCE_PASSES = 3
 export CTS_ROOT_BUFFER   = BUFx12_ASAP7_75t_$(word 1,$(VT_TAGS))
 export CTS_BUFFERS       = BUFx4_ASAP7_75t_$(word 1,$(VT_TAGS)) BUFx8_ASAP7_75t_$(word 1,$(VT_TAGS)) \
                            BUFx12_ASAP7_75t_$(word 1,$(VT_TAGS))
+# Buffers along the tree builder's wires at most this far apart (um); empty
+# leaves the option out. At 50 um on run 39's placement (run 44) the level-3
+# register trunks still reached 99 to 116 um and 93 port registers lay up
+# to 65 ps from the mean at SS on the global-routing estimate, so the flow
+# splits long trunks itself (CLOCK_TRUNK_REACH) and leaves this empty.
+export CTS_BUF_DISTANCE  =
 # Leaf clusters: registers and diameter in um. Run 15's leaves, up to 30
 # registers over up to 50 um, reached 84.3 ps of clock-pin slew at TT
 # against sign-off's 60 ps; run 16's 20 within 25 um moved the SRAM clock
 # pins and AXI R registers out of their windows (runs/10_flow_fixes.rst).
 export CTS_CLUSTER_SIZE  = 30
 export CTS_CLUSTER_DIAMETER = 50
+
+# Trunks whose loads lie more than this many um from their buffer are split
+# by location, up to this many times over (flow/clock_leaves.tcl).
+export CLOCK_TRUNK_REACH = 60
+export CLOCK_TRUNK_PASSES = 3
 
 # Leaves whose worst clock pin reads over this slew (ps, slow corner, placement
 # estimate) are split in two by location (flow/clock_leaves.tcl); the tree
@@ -138,6 +149,11 @@ export CLOCK_LEAF_PASSES = 4
 # ahead of the mean get delay buffers (flow/port_leaves.tcl); the limit is
 # 58.8 ps, 5% of the period.
 export PORT_LEAF_EARLY   = 30
+
+# Leaves of port registers that arrive more than this many ps after the
+# mean at FF on the global-routing estimate are fed from a copy of their
+# trunk buffer (flow/port_leaves.tcl, at global route).
+export PORT_LEAF_LATE    = 30
 
 # Free sites on each side of clock gates and clock buffers in legalization
 export PAD_CLOCK_SITES   = 2
