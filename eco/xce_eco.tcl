@@ -5,7 +5,6 @@
 source flow/common.tcl
 source flow/stage_timing.tcl
 source scripts/extraction.tcl
-source eco/pin_neighbours.tcl
 
 read_db $::env(ECO_BASE)
 read_corner_libraries
@@ -356,25 +355,32 @@ estimate_parasitics -global_routing
 reread_constraints
 report_links "Link ports repaired (global routing estimate)"
 
-# Routed nets whose low wires run over the pins of changed cells
-# (nets_over_pins in eco/pin_neighbours.tcl) lose their wires and get new
-# global routes. Clock nets among them are routed again too, while the
-# clock cells and sinks stay.
-set neighbours [nets_over_pins [dict keys [changed_cells]]]
-foreach net $neighbours {
-  odb::dbWire_destroy [$net getWire]
-  grt::add_net_to_route $net
+# Every signal and clock net loses its wires and the whole block is routed
+# again from a fresh global route, as the base is, so that every pass of the
+# router, the last one included, checks the ECO's wires against all their
+# neighbours as ordinary routing. The router's incremental mode, which keeps
+# the wires of unchanged nets, needed 29 minutes a pass on run 39's base,
+# still left 3,299 violations after three passes (75 minutes), and stopped
+# on DRT-1231 (a scan-enable pin of an unchanged flop whose only access
+# point lay outside the router's window) when its third pass tore up an
+# unchanged net (run 46). Cells, clock tree and pins stay where the steps
+# above left them. The route runs until no violation is left; the stage's
+# time-out (ECO_ROUTE_TIMEOUT) fails it otherwise, as does a route that
+# ends with violations, whose database is kept beside it for diagnosis only.
+set cleared 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  odb::dbWire_destroy $wire
+  incr cleared
 }
-global_route
-utl::info FLW 117 "[llength $neighbours] nets over the pins of changed cells routed again"
+foreach {layer adjustment} $::env(ROUTING_ADJUSTMENT) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_iterations 50 -congestion_report_file [stage_report eco_congestion_full.rpt]
+utl::info FLW 117 "$cleared nets cleared, every net routed again"
 
-# The router's own incremental mode: every net that keeps its wires counts
-# as routed, the first passes route the nets without wires, and the later
-# passes repair what is left with every net an ordinary one, so the last
-# pass checks the new wires against all their neighbours. It runs until no
-# violation is left (the stage's time-out, ECO_ROUTE_TIMEOUT, fails it
-# otherwise); a route that ends with violations fails the stage, and its
-# database is kept beside it for diagnosis only.
 set report [stage_report eco_route_drc.rpt]
 detailed_route -output_drc $report -verbose 1
 set file [open $report]

@@ -12,7 +12,7 @@ export ECO_PIN_LAYERS = M5 M7
 
 ECO_REVISION_SETTINGS := $(ECO_PIN_LAYERS) $(SOUTH_WEST_WIDTH) $(PORT_BUDGET) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) \
                 $(DONT_USE_CELLS) $(SLEW_MARGIN) $(SETUP_MARGIN) $(HOLD_MARGIN) $(HOLD_CELLS) $(PAD_CLOCK_SITES) \
-                $(ECO_ROUTE_TIMEOUT) $(FILL_CELLS)
+                $(ECO_ROUTE_TIMEOUT) $(ROUTING_ADJUSTMENT) $(FILL_CELLS)
 
 .PHONY: eco check-eco check-eco-fault fresh-eco
 
@@ -22,7 +22,7 @@ ECO_REVISION_SETTINGS := $(ECO_PIN_LAYERS) $(SOUTH_WEST_WIDTH) $(PORT_BUDGET) $(
 
 # The ECO runs again when the base's routed database, the script, the pin
 # order or a setting that it reads changes.
-ECO_INPUTS := $(BUILD_DIR)/final.odb eco/xce_eco.tcl eco/pin_neighbours.tcl $(ECO_PIN_ORDER) flow/common.tcl flow/stage_timing.tcl \
+ECO_INPUTS := $(BUILD_DIR)/final.odb eco/xce_eco.tcl $(ECO_PIN_ORDER) flow/common.tcl flow/stage_timing.tcl \
               scripts/extraction.tcl $(SDC_FILES)
 
 $(ECO_BUILD_DIR)/final.key: $(ECO_INPUTS) FORCE
@@ -31,9 +31,9 @@ $(ECO_BUILD_DIR)/final.key: $(ECO_INPUTS) FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # Two sessions of the script: the base's extraction, whose rewritten wires
-# are thrown away with its session, then the ECO itself, which routes in
-# the router's incremental mode, fills, and writes final.def beside the
-# database. Reports go under the ECO's own folder.
+# are thrown away with its session, then the ECO itself, which routes the
+# whole block again from a fresh global route, fills, and writes final.def
+# beside the database. Reports go under the ECO's own folder.
 ECO_ENV := BUILD_DIR=$(ECO_BUILD_DIR) ECO_BASE=$(BUILD_DIR)/final.odb ECO_SPEF=$(ECO_BUILD_DIR)/base.spef
 
 # As fresh-STAGE in the Makefile: the ECO's database and GDS, checked

@@ -214,10 +214,11 @@ export ROUTING_ADJUSTMENT = M2 0.45 M3 0.40 M4 0.20 M5 0.15 M6 0.15 M7 0.10
 export ROUTE_TIMEOUT     = 240
 export FILL_CELLS        = $(foreach vt,$(VT_TAGS),FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
 
-# The I/O ECO (eco/xce_eco.tcl) moves pins and routes its changed nets in
-# the router's incremental mode until no violation is left; an ECO that has
-# not ended after this many minutes fails.
-export ECO_ROUTE_TIMEOUT = 120
+# The I/O ECO (eco/xce_eco.tcl) moves pins, places and repairs the port
+# logic, and routes the whole block again until no violation is left; an
+# ECO that has not ended after this many minutes fails. The base's full
+# route took 170 minutes on 12 threads (run 39).
+export ECO_ROUTE_TIMEOUT = 240
 
 # Threshold swaps on the routed database (flow/threshold_swap.tcl): setup
 # margin at SS and hold margin in ps on its extraction, which equals
