@@ -64,7 +64,9 @@ endef
 # Synthesis
 # ------------------------------------------------------------------------------
 
-$(eval $(call content_key,synth,design.json $(RTL_FILES) flow/config.mk flow/port_registers.py,$(VT_TAGS) $(DONT_USE_CELLS) $(PORT_REGISTER_COPIES)))
+# Synthesis reads only the file list of design.json, whose names and contents
+# the RTL files' hashes carry, so a change to the bench's entries keeps it.
+$(eval $(call content_key,synth,$(RTL_FILES) flow/config.mk flow/port_registers.py,$(VT_TAGS) $(DONT_USE_CELLS) $(PORT_REGISTER_COPIES)))
 
 $(BUILD_DIR)/synth.v: $(BUILD_DIR)/synth.key
 	@mkdir -p $(LOG_DIR) $(REPORT_DIR)
