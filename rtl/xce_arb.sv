@@ -146,69 +146,91 @@ module xce_arb (
   end
 
   // ----------------------------------------------------------------------------
-  // Grant
+  // Grants
   // ----------------------------------------------------------------------------
 
-  logic        grant_valid;
-  logic        grant_walk;
-  logic        grant_side;
-  logic [47:3] grant_addr;
-  logic [5:0]  grant_slot;
-  logic        grant_move;
-  logic        grant_free;
-  logic        grant_load;
-  logic        walk_pending;
+  // Walker reads and data reads have a grant register each. A data read
+  // waits in its register for a free read-tracker entry; a walker read
+  // never needs one, and takes the AR buffer ahead of a waiting data read,
+  // so that a walk step does not wait behind data reads. An op that reads
+  // nothing does not need a grant register and enters the rotator queue
+  // beside a walker grant.
+  logic        walk_valid;
+  logic        walk_side;
+  logic [47:3] walk_addr;
+  logic        walk_move;
+  logic        walk_free;
   logic        walk_go_src;
   logic        walk_go_dst;
-  logic        grant_clk;
+  logic        walk_load;
+  logic        walk_clk;
 
-  // Walker requests come first. An op that reads nothing does not need the
-  // grant register and enters the rotator queue beside a walker grant.
-  assign grant_move   = grant_valid && ar_space && (grant_walk || tracker_available);
-  assign grant_free   = !grant_valid || grant_move;
-  assign walk_pending = wreq_valid_src || wreq_valid_dst;
-  assign walk_go_src  = wreq_valid_src && grant_free;
-  assign walk_go_dst  = wreq_valid_dst && !wreq_valid_src && grant_free;
-  assign op_go        = current_valid && queue_space && (!current_read || (grant_free && !walk_pending));
-  assign grant_load   = walk_go_src || walk_go_dst || (op_go && current_read);
+  logic        data_valid;
+  logic [47:6] data_addr;
+  logic [5:0]  data_slot;
+  logic        data_move;
+  logic        data_free;
+  logic        data_load;
+  logic        data_clk;
+
+  assign walk_move   = walk_valid && ar_space;
+  assign walk_free   = !walk_valid || walk_move;
+  assign walk_go_src = wreq_valid_src && walk_free;
+  assign walk_go_dst = wreq_valid_dst && !wreq_valid_src && walk_free;
+  assign walk_load   = walk_go_src || walk_go_dst;
+
+  assign data_move = data_valid && ar_space && tracker_available && !walk_valid;
+  assign data_free = !data_valid || data_move;
+  assign op_go     = current_valid && queue_space && (!current_read || data_free);
+  assign data_load = op_go && current_read;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      grant_valid <= 1'b0;
-    end else if (grant_free) begin
-      grant_valid <= grant_load;
+      walk_valid <= 1'b0;
+      data_valid <= 1'b0;
+    end else begin
+      if (walk_free) begin
+        walk_valid <= walk_load;
+      end
+      if (data_free) begin
+        data_valid <= data_load;
+      end
     end
   end
 
-  xce_clock_gate u_grant_gate (
+  xce_clock_gate u_walk_gate (
     .clk         (clk),
-    .enable      (grant_load),
+    .enable      (walk_load),
     .test_enable (scan_en),
-    .gated_clk   (grant_clk)
+    .gated_clk   (walk_clk)
   );
 
-  always_ff @(posedge grant_clk) begin
-    grant_walk <= walk_go_src || walk_go_dst;
-    grant_side <= walk_go_dst;
-    grant_slot <= queue_tail;
-    if (walk_go_src) begin
-      grant_addr <= wreq_addr_src;
-    end else if (walk_go_dst) begin
-      grant_addr <= wreq_addr_dst;
-    end else begin
-      grant_addr <= {push_src_addr, 3'd0};
-    end
+  always_ff @(posedge walk_clk) begin
+    walk_side <= walk_go_dst;
+    walk_addr <= walk_go_src ? wreq_addr_src : wreq_addr_dst;
+  end
+
+  xce_clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (data_load),
+    .test_enable (scan_en),
+    .gated_clk   (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    data_slot <= queue_tail;
+    data_addr <= push_src_addr;
   end
 
   assign wreq_ready_src = walk_go_src;
   assign wreq_ready_dst = walk_go_dst;
 
   assign push_valid   = op_go;
-  assign ar_push      = grant_move;
-  assign ar_push_walk = grant_walk;
-  assign ar_push_side = grant_side;
-  assign ar_push_addr = grant_addr;
-  assign ar_push_slot = grant_slot;
+  assign ar_push      = walk_move || data_move;
+  assign ar_push_walk = walk_valid;
+  assign ar_push_side = walk_side;
+  assign ar_push_addr = walk_valid ? walk_addr : {data_addr, 3'd0};
+  assign ar_push_slot = data_slot;
 
   // ----------------------------------------------------------------------------
   // Credit return and status
@@ -222,6 +244,6 @@ module xce_arb (
     end
   end
 
-  assign arb_empty = fifo_empty && !grant_valid;
+  assign arb_empty = fifo_empty && !walk_valid && !data_valid;
 
 endmodule
