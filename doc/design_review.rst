@@ -148,6 +148,6 @@ being written. Each became a rule of the unit contract and a testbench case.
      - ``pipe_late_flush`` model variant, ``test=walks``
    * - M3
      - An invalidation that waits for the engine to leave the halted state deadlocks software that fixes a mapping, invalidates and then resumes.
-     - medium h
-     - An invalidation completes while the engine is alted.
+     - medium
+     - An invalidation completes while the engine is halted.
      - ``pipe_inv_halted`` model variant, ``test=faults``

@@ -34,8 +34,8 @@ um, and 5.13 mV (0.81%) on VSS, worst at slice 5 at (224.4, 153.8) um, for
 82.6 mW at SS on the workload (its ``power`` check: standard cells 14.4
 mW, macros 68.2 mW, each 256x128 at its Liberty power plus 0.6 mW, each
 64x64 at its Liberty power). These are estimates, since the SRAM views are
-typical only. The block thus takes under 1% of the 2% drop limit; the chip
-grid above M7 must stay within the rest.
+typical only. Both drops lie within the specification's 2% limit (section
+8), which is the block's share from the feed points down.
 
 3 Clocks and resets
 ===================
@@ -82,7 +82,7 @@ database and from its ECO. No pin lies on the east edge.
 -----------------
 
 The north edge carries the 1,268 AXI4 pins on M5 and M7 at a pitch of
-0.257 um, in the groups below from west to east.
+0.2651 um, in the groups below from west to east.
 
 ========= ========= ================ ==========================================
 From      To        Group            Pins
@@ -106,7 +106,7 @@ From      To        Group            Pins
 ========= ========= ================ ==========================================
 
 The west edge carries the other 321 pins on M4 and M6 at a pitch of
-0.50 um, in the groups below from north to south.
+0.5174 um, in the groups below from north to south.
 
 ========= ========= ================ ==========================================
 From      To        Group            Pins

@@ -158,8 +158,9 @@ A descriptor whose ``cmd_last`` arrives on another beat than the fourth is
 malformed. It ends at the beat that carries ``cmd_last`` (beats after a
 fourth beat without ``cmd_last`` are discarded up to and including the next
 ``cmd_last``), performs no memory access, and completes in order with status
-FORMAT and bytes done 0. Its tag is taken from beat 1 if that beat arrived,
-else it is 0.
+FORMAT and bytes done 0. When the fourth beat lacks ``cmd_last``, the FORMAT
+record can leave before the discarded beats arrive. Its tag is taken from
+beat 1 if that beat arrived, else it is 0.
 
 A descriptor of length 0 performs no memory access and completes with status
 DONE. Addresses wrap at 2^48.
@@ -183,8 +184,10 @@ Bits   Field   Description
 15:0   tag     the descriptor's tag
 19:16  status  code from the table in section 4.3
 20     side    0 source, 1 destination (faults only, else 0)
-21     stage   0 guest table, 1 nested table (translation and walk faults)
-23:22  level   table level of the faulting entry, 3 root to 0 last (same)
+21     stage   0 guest table, 1 nested table (translation and walk faults,
+               else 0)
+23:22  level   table level of the faulting entry, 3 root to 0 last
+               (translation and walk faults, else 0)
 31:24  zero
 63:32  done    bytes of the destination written, counted from the descriptor
                as software queued it
@@ -212,9 +215,13 @@ Code Name        Beats   Meaning, and the address reported
 ==== =========== ======= ====================================================
 0    DONE        1       every byte copied, done equals the length
 1    NOT_PRESENT 2       a table entry has V = 0, or PS = 1 at level 3.
-                         Address: the virtual address of the faulting line
-                         (guest stage), or the guest physical address being
-                         translated (nested stage)
+                         At the guest stage the address is the virtual
+                         address of the faulting line, bits [5:0] zero. At
+                         the nested stage it is the guest physical address
+                         of the guest table entry being read when a guest
+                         table page fails its nested translation, or of the
+                         faulting line, bits [5:0] zero, in the final
+                         translation
 2    PERMISSION  2       the leaf entries of a source page lack R, or of a
                          destination page lack W. Address as for NOT_PRESENT
 3    READ_ERROR  2       a source line read returned SLVERR or DECERR.
@@ -260,16 +267,18 @@ Bits   Field   Description
 47:12  frame   next table, or page frame (bits below the page size ignored)
 ====== ======= ================================================================
 
-Level 3 is indexed by address bits [47:39], level 2 by [38:30], level 1 by
-[29:21] and level 0 by [20:12]. Every valid entry at level 0 is a leaf. An
-entry with V = 0 at any level, or with PS = 1 at level 3, is a NOT_PRESENT
-fault. R and W are checked only in leaf entries, at both stages: a source
-page needs R in the guest leaf and in the nested leaf of its final
-translation, a destination page needs W in both. Table pages need no
-permission. Accessed and dirty bits are neither read nor written. The
-engine caches translations and keeps them until software invalidates their
-guest ID, so an entry that software clears must be followed by an
-invalidation. A faulting translation is never cached.
+Other bits are ignored. Level 3 is indexed by address bits [47:39], level 2
+by [38:30], level 1 by [29:21] and level 0 by [20:12]. Every valid entry at
+level 0 is a leaf. An entry with V = 0 at any level, or with PS = 1 at level
+3, is a NOT_PRESENT fault. R and W are checked only in leaf entries, at both
+stages: a source page needs R in the guest leaf and in the nested leaf of
+its final translation, a destination page needs W in both. A guest leaf
+that lacks the permission faults at the guest stage, before its final
+address is translated. Table pages need no permission. Accessed and dirty
+bits are neither read nor written. The engine caches translations and
+keeps them until software invalidates their guest ID, so an entry that
+software clears must be followed by an invalidation. A faulting translation
+is never cached.
 
 Each side keeps its translations in a TLB of 256 sets of four ways, indexed
 by virtual address bits [19:12], with one 4 KB translation in each entry. A
@@ -291,15 +300,18 @@ A translation fault on either side, a page-table read error and a source
 read error stop the copy precisely: every destination line before the first
 line that needs the faulting translation or read is written, and none after.
 When both sides fault on the same line, the source side is reported. The
-fault record follows the write response of every line written before it,
-and the engine then halts with the descriptor and its bytes done held.
-Software fixes the cause and writes RESUME, which restarts the copy at the
-first line not written, or ABORT, which ends the descriptor with an ABORTED
-record. Descriptors queued behind a halted one wait.
+fault record follows the write response of every line written before it.
+The engine halts when the last beat of its fault record is presented, and
+holds the descriptor and its bytes done. Until then STATUS.HALTED and
+FAULT_STATUS.VALID are 0, and RESUME and ABORT have no effect. Software
+fixes the cause and writes RESUME, which restarts the copy at the first line
+not written, or ABORT, which ends the descriptor with an ABORTED record.
+Descriptors queued behind a halted one wait.
 
 A write error response cannot stop the copy precisely, because later lines
 are already in flight when it returns. It is reported in the final record
-(WRITE_ERROR) and the copy continues.
+(WRITE_ERROR) and the copy continues. ABORT ends the descriptor with
+ABORTED, and a write error of an earlier line is then not reported.
 
 5.4 Ordering
 ------------
@@ -318,9 +330,9 @@ as follows.
   AWID, so the later descriptor's bytes remain.
 - Within one descriptor, a destination that overlaps its source at a lower
   address (destination before source) receives the source as it was before
-  the copy. An overlap with the destination above the source gives
-  undefined contents in the overlapping bytes, because source reads run
-  ahead of destination writes.
+  the copy. With the destination above the source, each destination byte
+  whose source byte lies in the destination range is undefined, because
+  that source byte can be written before it is read.
 - An invalidation waits until every line translated before it has its write
   response, then clears the entries of its guest ID in both translators,
   and is reported done only after that. Lines translated after it use the
@@ -337,11 +349,15 @@ hit without contention, the step's source read appears on the AR channel
 (``m_axi_arvalid`` high) five cycles after the sequencer issues it, so seven
 cycles after that handshake. A walk issues each next page-table read at most
 six cycles after the R handshake of the previous one. Steps are issued one
-per cycle, also across descriptor boundaries, so that with cached
-translations the engine writes one destination line per cycle while the
-fabric's read latency, from AR handshake to R handshake, is at most the read
-tracker depth (``READ_TRACKER_DEPTH``, 16 cycles) and AW and W are accepted
-every cycle.
+per cycle, so that with cached translations the engine writes one
+destination line per cycle while the fabric's read latency, from AR
+handshake to R handshake, is at most the read tracker depth
+(``READ_TRACKER_DEPTH``, 16 cycles) and AW and W are accepted every cycle.
+Across descriptor boundaries this rate holds for descriptors of at least 32
+destination lines (2 KB) while write responses return within 8 cycles. The
+descriptor queue holds four descriptors and frees an entry only at the final
+record, which waits for the last write response, so it limits the rate of
+shorter descriptors.
 
 A resumed copy whose first line hits in both TLBs reads that line on the AR
 channel from the 18th rising edge of ``clk`` after the ``apb_pclk`` edge that
@@ -354,7 +370,8 @@ request at the first edge of ``clk``.
 
 The registers are 32 bits wide and listed below. An access to an unlisted
 offset, a write to a read-only register, and a COMMAND write that is
-refused get PSLVERR and change nothing. Writes honour ``apb_pstrb``.
+refused get PSLVERR and change nothing. Writes honour ``apb_pstrb``. Bits
+outside the listed fields read as 0 and ignore writes.
 
 ======= ============= ====== ======== ===========================================
 Offset  Name          Access Reset    Fields
@@ -373,19 +390,33 @@ Offset  Name          Access Reset    Fields
 0x02C   FAULT_DONE    RO     0        bytes done at the fault
 ======= ============= ====== ======== ===========================================
 
+After a write of ENABLE = 0, ``cmd_ready`` is 0 from the third rising edge
+of ``clk`` after the ``apb_pclk`` edge that completes the write, when the
+synchronizer captures the new value at the first edge, and command beats can
+be accepted until then.
+
 STATUS bits: CORE_RESET is 1 while the core domain is in reset. INIT is 1
 while the translation caches are cleared after a core reset. HALTED is 1
-while a fault holds the engine. BUSY is 1 while any descriptor is queued.
-COMMAND_PENDING is 1 from a COMMAND write until the core has carried it
-out. Status bits reach the APB domain through synchronizers, so they trail
-the core by up to four ``apb_pclk`` cycles.
+while the engine is halted (section 5.3). BUSY is 1 from the last beat of a
+descriptor until its final record is presented. COMMAND_PENDING is 1 from a
+COMMAND write until the core has carried it out. Status bits reach the APB
+domain through synchronizers, so they trail the core by up to four
+``apb_pclk`` cycles.
 
-A COMMAND write must set exactly one bit. It is refused while
-COMMAND_PENDING or CORE_RESET is 1. RESUME and ABORT have no effect unless
-the engine is halted. INVALIDATE uses the guest ID in INVAL_GID. Read as 0.
+A COMMAND write must set exactly one bit, and is refused otherwise. A
+COMMAND write with ``apb_pstrb[0]`` = 0 sets no bit and is refused. Any
+COMMAND write is also refused while COMMAND_PENDING or CORE_RESET is 1.
+RESUME and ABORT have no effect unless the engine is halted. INVALIDATE
+uses the guest ID in INVAL_GID. Read as 0.
+
+Measured on the design at the clock frequencies of section 2.1,
+COMMAND_PENDING returns to 0 within 60 ns of a RESUME or ABORT write. After
+an INVALIDATE write it returns to 0 within 1 us (850 cycles of ``clk``) of
+the write, or of the write response of the last line translated before it
+when that comes later.
 
 The FAULT registers mirror the syndrome that the core holds while it is
-halted. VALID is 0 when the engine is not halted.
+halted. When the engine is not halted, the FAULT registers read 0.
 
 7 Resets
 ========
@@ -412,10 +443,12 @@ first record beat after it. While ``cpl_valid`` is 0, ``cpl_last`` keeps the
 value of the last beat sent.
 
 An APB reset alone returns the APB registers to their reset values and
-abandons a command handshake in progress. A command that the core has
-already started still completes, and COMMAND_PENDING reads 1 and COMMAND
-writes are refused until it has. The copy continues, and the fault syndrome
-of a halted engine reappears in the FAULT registers after the reset.
+abandons an APB transfer in progress. A COMMAND write that has completed is
+carried out, and COMMAND_PENDING reads 1 until it has been. The copy
+continues, and the fault syndrome of a halted engine reappears in the FAULT
+registers after the reset. Counting the first rising edge of ``apb_pclk``
+after ``apb_presetn`` rises as edge 1, ``apb_pready`` is 1 from edge 3, or
+from edge 4 when the synchronizer misses edge 1.
 
 Both resets must be asserted for at least 20 ns (17 cycles of ``clk`` and
 four of ``apb_pclk``). The specification derives this length.

@@ -294,16 +294,18 @@ registers have none. In test mode the synchronizer is bypassed by the port.
 A reset of one domain alone resets only that domain (interface
 specification, section 7).
 
-The minimum length of each reset follows from what it must clear. The
-other domain samples the reset state through a two-flop synchronizer, which
-needs the level for three cycles of its clock to see it whatever the phase,
-so 15 ns when the APB domain watches ``rst_n``. The core domain watching
-``apb_presetn`` needs 3.5 ns. The reset synchronizer of the domain itself
-needs one edge while the reset is low, and the synchronous resets behind it
-clear every pipeline stage and handshake in one cycle of the released reset.
-Both resets are therefore specified at 20 ns or more, which is 17 cycles of
-``clk`` and four of ``apb_pclk``, with one ``apb_pclk`` cycle of margin over
-the synchronizer.
+The minimum length of each reset follows from what it must clear. The reset
+synchronizer of each domain needs one edge of its own clock while the reset
+is low, and the synchronous resets behind it clear every pipeline stage and
+handshake in one cycle of the released reset. The APB domain also samples
+the core reset state through a two-flop synchronizer, which needs the level
+for three ``apb_pclk`` cycles to see it whatever the phase, so a core reset
+needs 15 ns. Nothing in the core domain samples ``apb_presetn``, so an APB
+reset needs only the one ``apb_pclk`` edge of its own synchronizer. Both
+resets are specified at 20 ns or more, which is 17 cycles of ``clk`` and
+four of ``apb_pclk``. This gives the core reset one ``apb_pclk`` cycle of
+margin over the APB domain's synchronizer, and the APB reset three cycles
+over its own.
 
 5.3 Crossings
 -------------
@@ -319,7 +321,7 @@ Command request               APB to core four-phase request and acknowledge, wi
                                           command and guest ID held
 Command acknowledge           core to APB two-flop synchronizer of the acknowledge level
 Status and fault syndrome     core to APB held data qualified by a synchronized flag
-Reset state of each domain    both ways   two-flop synchronizer
+Core reset state              core to APB two-flop synchronizer
 ============================= =========== ===========================================
 
 6 Timing budgets
@@ -389,12 +391,12 @@ and a 20 um band under them is held to 50% cell density during global
 placement, because the rotator is the main congestion risk. Each macro has a
 2 um keep-out.
 
-The 1,268 AXI pins are spread along the north edge at a pitch of 0.257 um,
+The 1,268 AXI pins are spread along the north edge at a pitch of 0.2651 um,
 alternating M5 and M7, in the order AR, R control, 64 byte lanes of read
 data interleaved with write data and strobes (W control after lane 31, at
-the middle of the W data span), AW and B. The 321 west pins (pitch 0.50 um,
-alternating M4 and M6) run from north to south as APB, test, ``clk``,
-``rst_n``, command and completion.
+the middle of the W data span), AW and B. The 321 west pins (pitch
+0.5174 um, alternating M4 and M6) run from north to south as APB, test,
+``clk``, ``rst_n``, command and completion.
 
 8 Power grid
 ============

@@ -56,10 +56,10 @@ below.
   ``arid`` = {1, 00000, side}, and writes use AWID 0 and WLAST.
 - No two outstanding data reads carry one ARID, and while only one side
   walks, every walk read carries that side in ``arid[0]``.
-- From the second ``clk`` edge of a core reset, ``cmd_ready``,
-  ``m_axi_rready`` and ``m_axi_bready`` are 0 and no valid is driven, and
-  from the second ``apb_pclk`` edge of an APB reset ``apb_pready`` is 0.
-  Outside reset, ``m_axi_rready`` and ``m_axi_bready`` are 1.
+- In a reset, ``cmd_ready``, ``m_axi_rready``, ``m_axi_bready`` and
+  ``apb_pready`` are 0 and no valid is driven, from the clock edge that the
+  interface specification gives (section 7). Outside reset,
+  ``m_axi_rready`` and ``m_axi_bready`` are 1.
 - At a fault record, every line before the fault line has been written
   once and has its B response, no AW was issued for the fault line or a
   later one, and every AW has its W.
@@ -160,25 +160,9 @@ failed, and exits non-zero on a failure.
 5 Interpretations
 =================
 
-Where the interface specification leaves a value open, the bench assumes
-the following.
-
-- A fault address at the guest stage is the virtual address of the line
-  (bits [5:0] zero). At the nested stage it is the guest physical address
-  of the line for the final translation, and the guest physical address of
-  the guest table entry being read when a guest table page fails to
-  translate.
-- READ_ERROR and WALK_ERROR records carry stage and level as for
-  translation faults (READ_ERROR: side 0, stage 0, level 0, guest ID 0).
-  Final records carry zero in bits [23:20].
-- A COMMAND write with no bit or more than one bit set is refused with
-  PSLVERR. Register bits outside the listed fields read as 0.
-- The minimum reset length is the larger of 20 ns and 20 ``clk`` cycles
-  (23.52 ns at 1.176 ns).
-- BUSY is 0 while a descriptor waits at the command port with
-  CTRL.ENABLE at 0, because nothing has been queued.
-- After an invalidation is reported done, no AW may reach a frame that
-  software unmapped before it wrote INVALIDATE.
+Where the interface specification leaves a case open, the bench assumes
+that after an invalidation is reported done, no AW reaches a frame that
+software unmapped before it wrote INVALIDATE.
 
 6 Results
 =========
