@@ -60,8 +60,9 @@ unregistered, so the block registers every AXI input at its pin.
 Both revisions of the block ship. The ECO revision, ``xce_eco``, is the
 base's routed database with the command and completion pins moved to the
 south edge, where the queue manager sits, and only their port buffers placed
-and buffered again. Its clock tree, SRAMs, registers, outline and all other
-pins are those of the base. The revisions are closed against the external
+and buffered again. Only the nets of the moved pins and of the changed cells
+are routed again, among the base's wires. Its clock tree with its wires,
+SRAMs, registers, outline and all other pins are those of the base. The revisions are closed against the external
 delays below, counted from the mean clock arrival at the port registers.
 
 =============================== ============= =============

@@ -188,9 +188,14 @@ Edge Register loaded
      the lane multiplexer at the same edge
 3    entry check and walk cache compare
 4    next request address in the walker
-5    arbiter grant, walker requests ahead of data reads
+5    walker grant register
 6    AR output register
 ==== ========================================================================
+
+Walker reads and data reads have a grant register each. A data read waits
+in its register until a read tracker entry is free, and a walker read, which
+needs no entry, loads the AR register ahead of it. A walk step therefore
+never waits for data reads in flight.
 
 3.3 Read data and rotator
 -------------------------

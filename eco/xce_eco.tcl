@@ -355,34 +355,90 @@ estimate_parasitics -global_routing
 reread_constraints
 report_links "Link ports repaired (global routing estimate)"
 
-# Every signal and clock net loses its wires and the whole block is routed
-# again from a fresh global route, as the base is, so that every pass of the
-# router, the last one included, checks the ECO's wires against all their
-# neighbours as ordinary routing. The router's incremental mode, which keeps
-# the wires of unchanged nets, needed 29 minutes a pass on run 39's base,
-# still left 3,299 violations after three passes (75 minutes), and stopped
-# on DRT-1231 (a scan-enable pin of an unchanged flop whose only access
-# point lay outside the router's window) when its third pass tore up an
-# unchanged net (run 46). Cells, clock tree and pins stay where the steps
-# above left them. The route runs until no violation is left; the stage's
-# time-out (ECO_ROUTE_TIMEOUT) fails it otherwise, as does a route that
-# ends with violations, whose database is kept beside it for diagnosis only.
-set cleared 0
+# The clock tree keeps its wires. While the router runs, each clock net is
+# held as special wiring, shape for shape with the router's patches (which
+# the path iterator skips), and gets its own wire and guides back after.
+# The router's access points go first, because it crashed writing its own
+# over them while nets were held.
+foreach point [$block getAccessPoints] {
+  odb::dbAccessPoint_destroy $point
+}
+set path  [odb::new_dbWirePath]
+set step  [odb::new_dbWirePathShape]
+set walk  [odb::new_dbWirePathItr]
+set held {}
 foreach net [$block getNets] {
-  if {[$net getSigType] ni {SIGNAL CLOCK}} continue
   set wire [$net getWire]
-  if {$wire eq "NULL"} continue
-  odb::dbWire_destroy $wire
-  incr cleared
+  if {[$net getSigType] ne "CLOCK" || $wire eq "NULL"} continue
+  set swire [odb::dbSWire_create $net ROUTED]
+  $walk begin $wire
+  while {[$walk getNextPath $path]} {
+    while {[$walk getNextShape $step]} {
+      set shape [odb::dbWirePathShape_shape_get $step]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} { set via [$shape getVia] }
+        set box [$via getBBox]
+        odb::dbSBox_create $swire $via [expr {[$shape xMin] - [$box xMin]}] [expr {[$shape yMin] - [$box yMin]}] NONE
+      } else {
+        odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+      }
+    }
+  }
+  set decoder [odb::new_dbWireDecoder]
+  $decoder begin $wire
+  set last -1
+  while {1} {
+    set opcode [$decoder next]
+    if {$opcode == $::odb::dbWireDecoder_END_DECODE} break
+    if {$opcode == $::odb::dbWireDecoder_POINT || $opcode == $::odb::dbWireDecoder_POINT_EXT} {
+      set last [$decoder getJunctionId]
+    } elseif {$opcode == $::odb::dbWireDecoder_RECT} {
+      set id [$decoder getJunctionId]
+      lassign [$wire getCoord $last] x y
+      lassign [lmap offset {0 1 2 3} { $wire getData [expr {$id + $offset}] }] dx0 dy0 dx1 dy1
+      odb::dbSBox_create $swire [$decoder getLayer] [expr {$x + $dx0}] [expr {$y + $dy0}] \
+        [expr {$x + $dx1}] [expr {$y + $dy1}] NONE
+    }
+  }
+  odb::delete_dbWireDecoder $decoder
+  set guides {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+      [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
+  }
+  $net clearGuides
+  $wire detach
+  $net setSpecial
+  dict set held $net [list $wire $guides]
 }
-foreach {layer adjustment} $::env(ROUTING_ADJUSTMENT) {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -congestion_iterations 50 -congestion_report_file [stage_report eco_congestion_full.rpt]
-utl::info FLW 117 "$cleared nets cleared, every net routed again"
+utl::info FLW 117 "[dict size $held] clock nets held with their wires"
 
+# The router's incremental mode: every signal net that keeps its wires
+# counts as routed, the first passes route the nets without wires, and the
+# later passes repair what is left with every signal net an ordinary one.
+# It runs until no violation is left; the stage's time-out
+# (ECO_ROUTE_TIMEOUT) fails it otherwise, as does a route that ends with
+# violations, whose database is kept beside it for diagnosis only.
 set report [stage_report eco_route_drc.rpt]
 detailed_route -output_drc $report -verbose 1
+
+dict for {net entry} $held {
+  lassign $entry wire guides
+  foreach swire [$net getSWires] {
+    odb::dbSWire_destroy $swire
+  }
+  $net clearSpecial
+  $wire attach $net
+  foreach guide $guides {
+    lassign $guide layer via_layer x0 y0 x1 y1 congested on_term jumper
+    set guide [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
+    $guide setIsConnectedToTerm $on_term
+    $guide setIsJumper $jumper
+  }
+}
+
 set file [open $report]
 set violations [regexp -all -line {^\s*violation type:} [read $file]]
 close $file

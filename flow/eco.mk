@@ -12,7 +12,7 @@ export ECO_PIN_LAYERS = M5 M7
 
 ECO_REVISION_SETTINGS := $(ECO_PIN_LAYERS) $(SOUTH_WEST_WIDTH) $(PORT_BUDGET) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) \
                 $(DONT_USE_CELLS) $(SLEW_MARGIN) $(SETUP_MARGIN) $(HOLD_MARGIN) $(HOLD_CELLS) $(PAD_CLOCK_SITES) \
-                $(ECO_ROUTE_TIMEOUT) $(ROUTING_ADJUSTMENT) $(FILL_CELLS)
+                $(ECO_ROUTE_TIMEOUT) $(FILL_CELLS)
 
 .PHONY: eco check-eco check-eco-fault fresh-eco
 
@@ -32,7 +32,7 @@ $(ECO_BUILD_DIR)/final.key: $(ECO_INPUTS) FORCE
 
 # Two sessions of the script: the base's extraction, whose rewritten wires
 # are thrown away with its session, then the ECO itself, which routes the
-# whole block again from a fresh global route, fills, and writes final.def
+# nets that it changed among the base's wires, fills, and writes final.def
 # beside the database. Reports go under the ECO's own folder.
 ECO_ENV := BUILD_DIR=$(ECO_BUILD_DIR) ECO_BASE=$(BUILD_DIR)/final.odb ECO_SPEF=$(ECO_BUILD_DIR)/base.spef
 
@@ -78,7 +78,9 @@ eco: $(ECO_BUILD_DIR)/final.gds
 # ------------------------------------------------------------------------------
 
 # Budgets are read from the constraints as sign-off wrote them in its run of
-# signoff/xce_eco.toml (ECO_SIGNOFF_DIR), which must come first.
+# signoff/xce_eco.toml (ECO_SIGNOFF_DIR), which must come first. The SRAM
+# clock advance and the port registers' clock arrivals are measured on the
+# ECO's own extraction, as on the base's.
 check-eco: fresh-eco fresh-final
 	@mkdir -p $(ECO_LOG_DIR)
 	failed=""; \
@@ -88,6 +90,10 @@ check-eco: fresh-eco fresh-final
 	  $(OPENROAD) scripts/check_eco_changes.tcl; \
 	check eco_floorplan env CHECK_DB=$(ECO_BUILD_DIR)/final.odb CHECK_PIN_SIDES=eco $(OPENROAD) scripts/check_floorplan.tcl; \
 	check eco_budgets $(PYTHON) scripts/check_eco_budgets.py $(ECO_SIGNOFF_DIR)/timing signoff/xce_eco.toml; \
+	check eco_sram_clock env BUILD_DIR=$(ECO_BUILD_DIR) CHECK_DB=$(ECO_BUILD_DIR)/final.odb \
+	  $(OPENROAD) scripts/sram_clock_advance.tcl; \
+	check eco_port_clock env BUILD_DIR=$(ECO_BUILD_DIR) CHECK_DB=$(ECO_BUILD_DIR)/final.odb \
+	  $(OPENROAD) scripts/port_clock.tcl; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; false; fi
 
 # Each check must refuse a damaged input and name every fault in it.
@@ -102,6 +108,7 @@ check-eco-fault: fresh-eco fresh-final
 	grep -q 'FAIL sram: sram .* moved from' $(ECO_LOG_DIR)/eco_changes_fault.log
 	grep -q 'FAIL registers: register .* is removed' $(ECO_LOG_DIR)/eco_changes_fault.log
 	grep -q 'FAIL registers: register .* clock pin CLK on' $(ECO_LOG_DIR)/eco_changes_fault.log
+	grep -q 'FAIL clock_wires: clock net .* shapes changed or removed' $(ECO_LOG_DIR)/eco_changes_fault.log
 	! CHECK_DB=$(ECO_BUILD_DIR)/final.odb CHECK_PIN_SIDES=eco CHECK_CASE=tests/cases/eco_pin_faults.tcl \
 	  $(OPENROAD) scripts/check_floorplan.tcl > $(ECO_LOG_DIR)/eco_floorplan_fault.log 2>&1
 	grep -q 'FAIL pins: cmd_valid is on the west edge, not the south edge' $(ECO_LOG_DIR)/eco_floorplan_fault.log

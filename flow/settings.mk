@@ -215,7 +215,7 @@ export ROUTE_TIMEOUT     = 240
 export FILL_CELLS        = $(foreach vt,$(VT_TAGS),FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
 
 # The I/O ECO (eco/xce_eco.tcl) moves pins, places and repairs the port
-# logic, and routes the whole block again until no violation is left; an
+# logic, and routes the nets that it changed until no violation is left; an
 # ECO that has not ended after this many minutes fails. The base's full
 # route took 170 minutes on 12 threads (run 39).
 export ECO_ROUTE_TIMEOUT = 240

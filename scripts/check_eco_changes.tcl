@@ -177,6 +177,87 @@ pass sram "[dict get $tally sram] SRAMs unchanged"
 pass registers "[dict get $tally register] registers unchanged, each on its own clock net"
 
 # ------------------------------------------------------------------------------
+# Clock wires
+# ------------------------------------------------------------------------------
+
+# Every clock net keeps its wires shape for shape: segments and vias from
+# the path iterator, and the router's patches, which that iterator skips,
+# from the wire's own encoding.
+proc wire_shapes {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} { return {} }
+  set shapes {}
+  set path  [odb::new_dbWirePath]
+  set step  [odb::new_dbWirePathShape]
+  set walk  [odb::new_dbWirePathItr]
+  $walk begin $wire
+  while {[$walk getNextPath $path]} {
+    while {[$walk getNextShape $step]} {
+      set shape [odb::dbWirePathShape_shape_get $step]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} { set via [$shape getVia] }
+        set name [$via getName]
+      } else {
+        set name [[$shape getTechLayer] getName]
+      }
+      lappend shapes [list $name [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    }
+  }
+  set decoder [odb::new_dbWireDecoder]
+  $decoder begin $wire
+  set last -1
+  while {1} {
+    set opcode [$decoder next]
+    if {$opcode == $::odb::dbWireDecoder_END_DECODE} break
+    if {$opcode == $::odb::dbWireDecoder_POINT || $opcode == $::odb::dbWireDecoder_POINT_EXT} {
+      set last [$decoder getJunctionId]
+    } elseif {$opcode == $::odb::dbWireDecoder_RECT} {
+      set id [$decoder getJunctionId]
+      lassign [$wire getCoord $last] x y
+      lassign [lmap offset {0 1 2 3} { $wire getData [expr {$id + $offset}] }] dx0 dy0 dx1 dy1
+      lappend shapes [list patch [[$decoder getLayer] getName] [expr {$x + $dx0}] [expr {$y + $dy0}] \
+        [expr {$x + $dx1}] [expr {$y + $dy1}]]
+    }
+  }
+  odb::delete_dbWireDecoder $decoder
+  return [lsort $shapes]
+}
+
+set clock_nets 0
+set clock_shapes 0
+set reported 0
+foreach net [$base_block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  incr clock_nets
+  set name [$net getName]
+  set shapes [wire_shapes $net]
+  incr clock_shapes [llength $shapes]
+  set eco_net [$eco_block findNet $name]
+  if {$eco_net eq "NULL"} {
+    set difference "is removed"
+  } elseif {[llength $shapes] == 0} {
+    set difference "has no wires in the base"
+  } else {
+    set eco_shapes [wire_shapes $eco_net]
+    set lost 0
+    foreach shape $shapes {
+      if {$shape ni $eco_shapes} { incr lost }
+    }
+    set gained 0
+    foreach shape $eco_shapes {
+      if {$shape ni $shapes} { incr gained }
+    }
+    if {$lost == 0 && $gained == 0} continue
+    set difference "has $lost of its [llength $shapes] shapes changed or removed and $gained new ones"
+  }
+  incr reported
+  if {$reported <= 10} { fail clock_wires "clock net $name $difference" }
+}
+if {$clock_nets == 0} { fail clock_wires "the base has no clock net" }
+pass clock_wires "$clock_nets clock nets keep their $clock_shapes wire shapes"
+
+# ------------------------------------------------------------------------------
 # Verdict
 # ------------------------------------------------------------------------------
 

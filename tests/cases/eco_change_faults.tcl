@@ -56,3 +56,11 @@ foreach inst [lrange $logic 0 [expr {int(0.04 * $netlist)}]] {
   $inst setPlacementStatus PLACED
   $inst setLocation [expr {$x + $site}] $y
 }
+
+# A clock net without its wires
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    break
+  }
+}
