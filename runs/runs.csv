@@ -42,3 +42,7 @@ run,netlist,stage,wns_ps,tns_ps,hold_ps,overflow_tiles,drc,area_um2,cells,record
 40,full RTL (tracker 16),"trial to global route: one-site padding in legalization only (density 0.60, hold margins 10/10)",-24.4,-238.7,-1.1,0,not routed,,,20_route_at_its_cause.rst
 41,full RTL (tracker 16),"trial to global route: as run 39 with two-site padding on 11 cell families of poor pin access",-8.8,-44.4,-34.2,0,not routed,,,20_route_at_its_cause.rst
 42,full RTL (tracker 16),"trial global route on run 31's tree database with the scan hold margin of 5 ps",-3.1,-3.1,-13.7,0,not routed,,,20_route_at_its_cause.rst
+43,full RTL (tracker 16),"trial to global route from run 39's tree: registers on trunks get leaf buffers, late port leaves fed from trunk-buffer copies",-11.7,,-17.0,0,not routed,,,21_clock_trunks_and_eco_route.rst
+44,full RTL (tracker 16),"trial to global route: tree builder with -distance_between_buffers 50, then as run 43",-91.3,,-18.8,0,not routed,,,21_clock_trunks_and_eco_route.rst
+45,full RTL (tracker 16),"f22cbb5's flow from run 39's placement: trunks over 60 um split in the tree stage, then as run 43; detailed route stopped by the end of the sitting after pass 3 (80 violations), databases lost with the machine",-27.7,,1.8,0,"router: 29,013 / 3,085 / 1,744 / 80 in passes 0 to 3; no final database",28740,,21_clock_trunks_and_eco_route.rst
+46,full RTL (tracker 16),"5dd5dea's ECO (incremental route) on run 39's final database; stopped by DRT-1231 in pass 2",,,,0,"router: 5,670 / 3,318 / 3,299 at 90% of pass 2",,,21_clock_trunks_and_eco_route.rst
