@@ -38,9 +38,10 @@ Standard cells                             about 67,000 after synthesis
 Addresses                                  48-bit virtual, guest and host physical
 ========================================== =====================================
 
-The RTL and the testbench's checks of it are frozen at commit ``641f4a4``,
-with the outline of section 7. A later RTL change names its reason (a
-report, a review finding or a failing test) in its commit message and in
+The RTL is frozen at commit ``954656c``, with the outline of section 7,
+and the testbench's checks of it at the commit that adds walk steps with
+data reads in flight to the walks run. A later RTL change names its reason
+(a report, a review finding or a failing test) in its commit message and in
 this section. None has been made.
 
 2 Units

@@ -97,11 +97,16 @@ workload       eight back-to-back 64 KB descriptors, source offset 8,           
                ``arvalid``, minus 2). Gives the activity for power
 walks          one walk per descriptor on one side for every combination of     R3, R5
                guest and nested page size, with table pages mapped without R
-               and W for a third of the guests. Prints
+               and W for a third of the guests. Six pages on one TLB set on
+               each side, three rounds, so that refills replace valid
+               entries. Then walks with data reads in flight: 28 KB copies
+               whose pages miss on one side, data reads answered after 64 to
+               127 cycles (a full read tracker) and walk reads after 1 to 3,
+               16 destination and 8 source walks, and 8 destination walks
+               at a data latency of 8 to 16. Prints
                ``FIGURE walk_step_cycles`` (largest from a walk read's R
-               handshake to the next walk ``arvalid`` of the same side). Six
-               pages on one TLB set on each side, three rounds, so that
-               refills replace valid entries
+               handshake to the next walk ``arvalid`` of the same side, over
+               both parts)
 basic          lengths 0, 1, 63, 64, 65 at five alignments, head-only copy      R2
                (source 0x...FC8, 56 bytes, one source read), page crossings,
                overlap with the destination below and above the source, two
@@ -151,11 +156,13 @@ Two ordering cases have checks of their own. Both are run.
 =====================
 
 ``scripts/run_depths.sh`` copies the RTL into ``build/tb/`` with the default
-of ``READ_TRACKER_DEPTH`` set to 16 and then 48, builds the same testbench,
-and runs the workload at a read latency equal to the depth, where
-``lines_per_cycle`` must reach 0.993, and at 1.5 times the depth, where it
-must fall below. It prints one line for each case and the count passed and
-failed, and exits non-zero on a failure.
+of ``READ_TRACKER_DEPTH`` set to 16, 32 and 48, and builds the same
+testbench for each. At depths 32 and 48 it runs the workload at a read
+latency equal to the depth, where ``lines_per_cycle`` must reach 0.993, and
+at 1.5 times the depth, where it must fall below. At depths 16 and 48 it
+runs the walks with data reads in flight (``+test=walks_loaded``), where no
+walk step may exceed 6 cycles. It prints one line for each case and the
+count passed and failed, and exits non-zero on a failure.
 
 5 Interpretations
 =================
@@ -176,7 +183,8 @@ Run            Result   Time (s) Figures
 ============== ======== ======== ============================================
 workload       pass     0.48     ``lines_per_cycle`` 0.9991,
                                  ``hit_latency_cycles`` 5
-walks          pass     0.10     ``walk_step_cycles`` 5, over 396 steps
+walks          pass     0.31     ``walk_step_cycles`` 5, over 396 steps on an
+                                 idle engine and 160 with data reads in flight
 basic          pass     0.15
 stalls         pass     0.15     0.687 lines per cycle at latency 48,
                                  0.524 at latency 64
@@ -196,16 +204,29 @@ and its PERMISSION record carried done 12288 instead of 0 (invalidation,
 random seed 1). The first APB read after ``apb_presetn`` rose completed
 with PRDATA 0 instead of the CTRL reset value 1 (resets).
 
+On the RTL of commit ``cea3cce``, before the arbiter had a grant register
+for walker reads, the walks run fails: with the read tracker full, a walk
+step took 25 cycles at depth 16 and 8 at depth 48.
+
 ``scripts/run_depths.sh`` gives the results below.
 
-===== ======= =================== ========
-Depth Latency ``lines_per_cycle`` Result
-===== ======= =================== ========
-16    16      0.9991              pass
-16    24      0.7034              pass
-48    48      0.9991              pass
-48    72      0.6805              pass
-===== ======= =================== ========
+===== ======================= ============================= ========
+Depth Run                     Figure                        Result
+===== ======================= ============================= ========
+16    walks with data reads   ``walk_step_cycles_loaded`` 5 pass
+32    workload, latency 32    ``lines_per_cycle`` 0.9991    pass
+32    workload, latency 48    ``lines_per_cycle`` 0.6859    pass
+48    workload, latency 48    ``lines_per_cycle`` 0.9991    pass
+48    workload, latency 72    ``lines_per_cycle`` 0.6805    pass
+48    walks with data reads   ``walk_step_cycles_loaded`` 5 pass
+===== ======================= ============================= ========
+
+Sign-off's mutants check catches 30 of 30 mutants and 19 of 20 in
+control logic. The survivor inverts the load condition of
+``guest_write`` in the destination translator. A destination guest leaf
+without W faults before its translation is filled, so ``guest_write`` is 1
+at every fill and no run can tell the mutant apart. This rests on reading
+the RTL and was not proved.
 
 7 Checks on the netlist and layout
 ==================================

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ==============================================================================
-# run_depths.sh : sustained workload at read tracker depths 32 and 48
+# run_depths.sh : workload rate and loaded walk steps at tracker depths
 # ==============================================================================
 
 set -u
@@ -8,6 +8,9 @@ set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
 work=$root/build/tb/depths
 limit=0.993
+step_limit=6
+rate_depths=" 32 48 "
+walk_depths=" 16 48 "
 passed=0
 failed=0
 
@@ -15,8 +18,16 @@ cd "$root"
 files=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 models="tb/models/fakeram_256x128.v tb/models/fakeregfile_64x64.v tests/unit/ICGx1_ASAP7_75t_R.v"
 
+count() {
+  if [ "$1" = PASS ]; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+  fi
+}
+
 # ------------------------------------------------------------------------------
-# One case: build once per depth, run at a latency, judge the rate
+# Rate: run the workload at a latency, judge lines per cycle
 # ------------------------------------------------------------------------------
 
 judge() {
@@ -39,14 +50,41 @@ judge() {
   fi
   printf '%-5s depth %2d  latency %3d  lines_per_cycle %-8s expected %-5s %s\n' \
     "$verdict" "$depth" "$latency" "${rate:-none}" "$expect" "$last"
-  if [ "$verdict" = PASS ]; then
-    passed=$((passed + 1))
-  else
-    failed=$((failed + 1))
-  fi
+  count "$verdict"
 }
 
-for depth in 32 48; do
+# ------------------------------------------------------------------------------
+# Walk steps: run walks_loaded, judge the largest step
+# ------------------------------------------------------------------------------
+
+judge_walks() {
+  local depth=$1
+  local log=$work/depth_${depth}_walks_loaded.log
+  "$work/obj_$depth/xce_tb" +test=walks_loaded +period_ns=1.176 > "$log" 2>&1
+  local step
+  step=$(awk '/^FIGURE walk_step_cycles_loaded/ {print $3}' "$log" | tail -1)
+  local last
+  last=$(grep -v '^- ' "$log" | tail -1)
+  local verdict=FAIL
+  if [[ "$step" =~ ^[0-9]+$ ]] && [ "$step" -le "$step_limit" ] && [ "$last" = "BENCH PASS" ]; then
+    verdict=PASS
+  fi
+  printf '%-5s depth %2d  walks_loaded  walk_step_cycles_loaded %-4s limit %d  %s\n' \
+    "$verdict" "$depth" "${step:-none}" "$step_limit" "$last"
+  count "$verdict"
+}
+
+# ------------------------------------------------------------------------------
+# Depths: rate at 32 and 48, walk steps at 16 and 48
+# ------------------------------------------------------------------------------
+
+for depth in 16 32 48; do
+  rate=0
+  walks=0
+  [[ $rate_depths == *" $depth "* ]] && rate=1
+  [[ $walk_depths == *" $depth "* ]] && walks=1
+  cases=$((2 * rate + walks))
+
   copy=$work/rtl_$depth
   rm -rf "$copy" "$work/obj_$depth"
   mkdir -p "$copy"
@@ -56,7 +94,7 @@ for depth in 32 48; do
   sed -i -E "s/^(\s*parameter\s+int\s+READ_TRACKER_DEPTH\s*=\s*)[0-9]+/\1$depth/" "$copy/xce.sv"
   if ! grep -Eq "^\s*parameter\s+int\s+READ_TRACKER_DEPTH\s*=\s*$depth\b" "$copy/xce.sv"; then
     echo "FAIL  depth $depth: READ_TRACKER_DEPTH not found on the top's parameter line"
-    failed=$((failed + 2))
+    failed=$((failed + cases))
     continue
   fi
 
@@ -65,12 +103,17 @@ for depth in 32 48; do
       $copied $models tb/xce_tb.sv -Mdir "$work/obj_$depth" -o xce_tb \
       > "$work/build_$depth.log" 2>&1; then
     echo "FAIL  depth $depth: build failed, see $work/build_$depth.log"
-    failed=$((failed + 2))
+    failed=$((failed + cases))
     continue
   fi
 
-  judge "$depth" "$depth" full
-  judge "$depth" $((depth * 3 / 2)) falls
+  if [ "$rate" -eq 1 ]; then
+    judge "$depth" "$depth" full
+    judge "$depth" $((depth * 3 / 2)) falls
+  fi
+  if [ "$walks" -eq 1 ]; then
+    judge_walks "$depth"
+  fi
 done
 
 echo "$passed passed, $failed failed"

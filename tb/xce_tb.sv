@@ -218,7 +218,13 @@ module xce_tb;
     join_none
     case (test_name)
       "workload":     test_workload();
-      "walks":        test_walks();
+      "walks": begin
+        test_walks();
+        test_walks_loaded(0);
+        $display("FIGURE walk_step_cycles %0d",
+                 walk_step_max > loaded_step_max ? walk_step_max : loaded_step_max);
+      end
+      "walks_loaded": test_walks_loaded();
       "basic":        test_basic();
       "stalls":       test_stalls();
       "faults":       test_faults();

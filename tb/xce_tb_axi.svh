@@ -6,18 +6,20 @@
   // Settings of the far side, in percent of cycles for the drops
   // ----------------------------------------------------------------------------
 
-  int latency_min   = 32;
-  int latency_max   = 32;
-  bit out_of_order  = 0;
-  int ar_drop       = 0;
-  int r_gap         = 0;
-  int aw_drop       = 0;
-  int w_drop        = 0;
-  int b_gap         = 0;
-  int cpl_drop      = 0;
-  int b_latency_max = 2;
-  bit exokay        = 0;
-  bit noise         = 0;
+  int latency_min      = 32;
+  int latency_max      = 32;
+  int walk_latency_min = -1;
+  int walk_latency_max = -1;
+  bit out_of_order     = 0;
+  int ar_drop          = 0;
+  int r_gap            = 0;
+  int aw_drop          = 0;
+  int w_drop           = 0;
+  int b_gap            = 0;
+  int cpl_drop         = 0;
+  int b_latency_max    = 2;
+  bit exokay           = 0;
+  bit noise            = 0;
 
   function automatic bit chance(int percent);
     return percent > 0 && $urandom_range(99) < percent;
@@ -55,6 +57,15 @@
   int     walk_side       = -1;
   int     walk_steps      = 0;
 
+  // steps across walks, with the data reads in flight
+  bit     walk_last_entry     [bit [47:0]];
+  int     data_in_flight      = 0;
+  int     data_in_flight_peak = 0;
+  int     walk_r_load         [2];
+  int     step_log_cycles     [$];
+  int     step_log_load       [$];
+  int     walk_start_load     [$];
+
   // resumed read, and walk reads of each side
   bit        resume_armed     = 0;
   bit [47:0] resume_address;
@@ -86,6 +97,9 @@
       if (data_id_busy[id[5:0]])
         fail($sformatf("data AR %h reuses ARID %h while it is outstanding", address, id));
       data_id_busy[id[5:0]] = 1;
+      data_in_flight++;
+      if (data_in_flight > data_in_flight_peak)
+        data_in_flight_peak = data_in_flight;
       if (Sim::read_error.exists(address[47:6])) begin
         entry.resp = 2'b10;
         read_errors_returned++;
@@ -104,12 +118,22 @@
         walk_errors_returned++;
       end
     end
-    entry.due = cyc + $urandom_range(latency_max, latency_min);
+    if (id[6] && walk_latency_max >= 0)
+      entry.due = cyc + $urandom_range(walk_latency_max, walk_latency_min);
+    else
+      entry.due = cyc + $urandom_range(latency_max, latency_min);
     reads.push_back(entry);
   endfunction
 
   function automatic int pick_read();
     int candidates[$];
+
+    // Walk reads with a latency of their own go ahead of data beats that are
+    // due, so that they return at that latency.
+    if (walk_latency_max >= 0)
+      for (int k = 0; k < reads.size(); k++)
+        if (reads[k].id[6] && reads[k].due <= cyc + 1)
+          return k;
     for (int k = 0; k < reads.size(); k++) begin
       bit older = 0;
       if (reads[k].due > cyc + 1)
@@ -134,6 +158,7 @@
       r_holding      = 0;
       ar_waiting     = 0;
       walk_r_pending = '{0, 0};
+      data_in_flight = 0;
       for (int i = 0; i < 64; i++)
         data_id_busy[i] = 0;
       m_axi_rvalid  <= 0;
@@ -157,8 +182,12 @@
             walk_steps++;
             if (step > walk_step_max)
               walk_step_max = step;
+            step_log_cycles.push_back(step);
+            step_log_load.push_back(walk_r_load[m_axi_arid[0]]);
           end
           walk_r_pending[m_axi_arid[0]] = 0;
+        end else if (m_axi_arid[6] && walk_measure) begin
+          walk_start_load.push_back(data_in_flight);
         end
       end
       ar_waiting = m_axi_arvalid && !m_axi_arready;
@@ -167,9 +196,11 @@
       if (m_axi_rvalid && m_axi_rready) begin
         if (!r_current.id[6]) begin
           data_id_busy[r_current.id[5:0]] = 0;
+          data_in_flight--;
         end else begin
-          walk_r_pending[r_current.id[0]] = 1;
+          walk_r_pending[r_current.id[0]] = !walk_last_entry.exists(r_current.address);
           walk_r_cycle[r_current.id[0]]   = cyc;
+          walk_r_load[r_current.id[0]]    = data_in_flight;
         end
         r_holding = 0;
       end

@@ -212,8 +212,161 @@
     end
     if (walk_steps == 0)
       fail("no walk step was measured");
-    note($sformatf("%0d walk steps measured, %0d walk reads in all", walk_steps, walk_ar_total));
-    $display("FIGURE walk_step_cycles %0d", walk_step_max);
+    note($sformatf("%0d walk steps measured on an idle engine, largest %0d cycles, %0d walk reads in all",
+                   walk_steps, walk_step_max, walk_ar_total));
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Walk steps with data reads in flight
+  // ----------------------------------------------------------------------------
+
+  localparam int WALK_STEP_LIMIT = 6;
+
+  int loaded_step_max   = -1;
+  int loaded_full_walks = 0;
+  int tracker_peak      = 0;
+
+  // Host address of the nested leaf entry that ends every walk of va
+  function automatic bit [47:0] last_walk_entry(int guest, bit [47:0] va);
+    bit [47:0] gpa       = Sim::final_gpa(guest, va);
+    bit [47:0] table_hpa = Sim::nested_root[guest];
+    for (int level = 3; level >= 0; level--) begin
+      bit [47:0] slot  = table_hpa + {36'b0, Sim::walk_index(gpa, level), 3'b0};
+      bit [63:0] entry = Sim::rd64(slot);
+      if (Sim::is_leaf(entry, level))
+        return slot;
+      table_hpa = {entry[47:12], 12'b0};
+    end
+    return '0;
+  endfunction
+
+  // Runs copies whose pages on one side all miss, so that each page walks
+  // once. The tracker counts as full while the data reads in flight are
+  // within two of the largest count seen, because an entry is reused only a
+  // few cycles after its R handshake.
+  task automatic loaded_walk_phase(string name, int side, Desc copies[$], int data_min,
+                                   int data_max, int full_walks_wanted, int busy_steps_wanted);
+    int pages      = 0;
+    int full_walks = 0;
+    int full_steps = 0;
+    int busy_steps = 0;
+    int worst      = -1;
+    int worst_load = 0;
+    int threshold;
+
+    // pages that walk, and the entry that ends each walk
+    foreach (copies[n]) begin
+      int        guest = side == 0 ? copies[n].sg : copies[n].dg;
+      bit [47:0] first = side == 0 ? copies[n].src : copies[n].dst;
+      bit [47:0] last  = first + 48'(copies[n].len) - 48'd1;
+      for (bit [47:0] page = {first[47:12], 12'b0}; page <= last; page = page + 48'h1000) begin
+        walk_last_entry[last_walk_entry(guest, page)] = 1;
+        pages++;
+      end
+    end
+
+    // run
+    latency_min         = data_min;
+    latency_max         = data_max;
+    data_in_flight_peak = 0;
+    step_log_cycles.delete();
+    step_log_load.delete();
+    walk_start_load.delete();
+    walk_r_pending = '{0, 0};
+    walk_side      = side;
+    walk_measure   = 1;
+    foreach (copies[n])
+      submit(copies[n]);
+    wait_idle(40000, name);
+    walk_measure = 0;
+    walk_side    = -1;
+
+    // steps and walks
+    if (data_in_flight_peak > tracker_peak)
+      tracker_peak = data_in_flight_peak;
+    threshold = tracker_peak - 2;
+    foreach (step_log_cycles[k]) begin
+      if (step_log_cycles[k] > worst) begin
+        worst      = step_log_cycles[k];
+        worst_load = step_log_load[k];
+      end
+      if (step_log_load[k] > 0)
+        busy_steps++;
+      if (step_log_load[k] >= threshold)
+        full_steps++;
+    end
+    foreach (walk_start_load[k])
+      if (walk_start_load[k] >= threshold)
+        full_walks++;
+    note($sformatf("%s: data latency %0d to %0d, %0d walks, %0d of them started with the tracker full (%0d or more of %0d data reads in flight)",
+                   name, data_min, data_max, walk_start_load.size(), full_walks, threshold,
+                   tracker_peak));
+    note($sformatf("%s: %0d steps, %0d with data reads in flight, %0d with the tracker full, largest %0d cycles with %0d data reads in flight",
+                   name, step_log_cycles.size(), busy_steps, full_steps, worst, worst_load));
+    if (walk_start_load.size() != pages)
+      fail($sformatf("%s: %0d walks for %0d pages that miss", name, walk_start_load.size(),
+                     pages));
+    if (full_walks < full_walks_wanted)
+      fail($sformatf("%s: %0d walks started with the tracker full, expected at least %0d", name,
+                     full_walks, full_walks_wanted));
+    if (busy_steps < busy_steps_wanted)
+      fail($sformatf("%s: %0d walk steps with data reads in flight, expected at least %0d", name,
+                     busy_steps, busy_steps_wanted));
+    if (worst > WALK_STEP_LIMIT)
+      fail($sformatf("%s: walk step of %0d cycles from a page-table entry's R handshake to the next walk read, with %0d data reads in flight, limit %0d",
+                     name, worst, worst_load, WALK_STEP_LIMIT));
+    if (worst > loaded_step_max)
+      loaded_step_max = worst;
+    loaded_full_walks += full_walks;
+  endtask
+
+  task automatic test_walks_loaded(bit reset = 1);
+    localparam bit [47:0] S = 48'h0000_1800_0000;
+    localparam bit [47:0] D = 48'h0000_2800_0000;
+    int   gs;
+    int   gd;
+    int   data_min = 64;
+    int   data_max = 127;
+    int   walk_min = 1;
+    int   walk_max = 3;
+    Desc  copies[$];
+    void'($value$plusargs("data_latency_min=%d", data_min));
+    void'($value$plusargs("data_latency_max=%d", data_max));
+    void'($value$plusargs("walk_latency_min=%d", walk_min));
+    void'($value$plusargs("walk_latency_max=%d", walk_max));
+    watchdog_ns = longint'($realtime) + 100000;
+    if (reset)
+      start_up();
+    gs = Sim::new_guest(16'h00D1);
+    gd = Sim::new_guest(16'h00D2);
+    Sim::map_region(gs, S, 65536, PAGE_4K, PAGE_1G);
+    Sim::map_region(gd, D, 131072, PAGE_4K, PAGE_1G);
+
+    // warm pass over source and destination pages 0 to 7
+    set_full_rate(16);
+    run_copy(gs, S, gd, D, 32768);
+    walk_latency_min = walk_min;
+    walk_latency_max = walk_max;
+
+    // Destination walks behind a full tracker. The first page boundary falls
+    // some lines into each copy, so that most walks start while earlier
+    // lines wait for tracker entries.
+    copies.push_back(copy(gs, S + 48'h0048, gd, D + 48'h0000_8E80, 28672));
+    copies.push_back(copy(gs, S + 48'h0008, gd, D + 48'h0001_0D00, 28672));
+    loaded_walk_phase("destination walks, tracker full", 1, copies, data_min, data_max, 8, 40);
+
+    // source walks behind a full tracker, destination pages warm
+    copies.delete();
+    copies.push_back(copy(gs, S + 48'h0000_8A08, gd, D + 48'h0040, 28672));
+    loaded_walk_phase("source walks, tracker full", 0, copies, data_min, data_max, 4, 20);
+
+    // destination walks with data reads in flight below the depth
+    copies.delete();
+    copies.push_back(copy(gs, S + 48'h0010, gd, D + 48'h0001_8E00, 28672));
+    loaded_walk_phase("destination walks, latency below the depth", 1, copies, 8, 16, 0, 4);
+
+    note($sformatf("%0d walks started with the tracker full", loaded_full_walks));
+    $display("FIGURE walk_step_cycles_loaded %0d", loaded_step_max);
   endtask
 
   // ----------------------------------------------------------------------------
