@@ -39,8 +39,7 @@ Addresses                                  48-bit virtual, guest and host physic
 ========================================== =====================================
 
 The RTL is frozen at commit ``954656c``, with the outline of section 7,
-and the testbench's checks of it at the commit that adds walk steps with
-data reads in flight to the walks run. A later RTL change names its reason
+and the testbench's checks of it at commit ``01776da``. A later RTL change names its reason
 (a report, a review finding or a failing test) in its commit message and in
 this section. None has been made.
 
