@@ -421,8 +421,21 @@ utl::info FLW 117 "[dict size $held] clock nets held with their wires"
 # It runs until no violation is left; the stage's time-out
 # (ECO_ROUTE_TIMEOUT) fails it otherwise, as does a route that ends with
 # violations, whose database is kept beside it for diagnosis only.
+#
+# A pass that tears up an unchanged net can stop on a pin whose only access
+# point lies outside the worker's window (DRT-1231, run 46). That net then
+# loses its wires too and the route starts again, up to three times.
 set report [stage_report eco_route_drc.rpt]
-detailed_route -output_drc $report -verbose 1
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route -output_drc $report -verbose 1} message]} break
+  if {$attempt == 3 || ![regexp {No access point for (\S+)/([^/ ]+)} $message -> inst_name pin_name]} {
+    error $message
+  }
+  set iterm [[$block findInst $inst_name] findITerm $pin_name]
+  set net [$iterm getNet]
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  utl::warn FLW 118 "route attempt $attempt stopped at $inst_name/$pin_name; [$net getName] cleared, routing again"
+}
 
 dict for {net entry} $held {
   lassign $entry wire guides
