@@ -410,10 +410,11 @@ RESUME and ABORT have no effect unless the engine is halted. INVALIDATE
 uses the guest ID in INVAL_GID. Read as 0.
 
 Measured on the design at the clock frequencies of section 2.1,
-COMMAND_PENDING returns to 0 within 60 ns of a RESUME or ABORT write. After
-an INVALIDATE write it returns to 0 within 1 us (850 cycles of ``clk``) of
-the write, or of the write response of the last line translated before it
-when that comes later.
+COMMAND_PENDING returns to 0 within 60 ns of a RESUME or ABORT write, or,
+for an ABORT written while the last beat of the fault record waits for
+``cpl_ready``, of that beat's handshake. After an INVALIDATE write it returns
+to 0 within 1 us (850 cycles of ``clk``) of the latest of the write, the end
+of INIT and the write response of the last line translated before it.
 
 The FAULT registers mirror the syndrome that the core holds while it is
 halted. When the engine is not halted, the FAULT registers read 0.
