@@ -293,6 +293,7 @@ signoff: $(BUILD_DIR)/final.gds
 	wait $$signoff_pid || failed="$$failed signoff"; \
 	tail -1 $(LOG_DIR)/signoff.log; \
 	check fresh_after $(MAKE) --no-print-directory fresh; \
+	check clock_hold $(MAKE) --no-print-directory check-clock-hold; \
 	check eco $(MAKE) --no-print-directory eco; \
 	check signoff_eco signoff run signoff/xce_eco.toml --record -j 10; \
 	tail -1 $(LOG_DIR)/signoff_eco.log; \

@@ -5,6 +5,7 @@
 source flow/common.tcl
 source flow/stage_timing.tcl
 source scripts/extraction.tcl
+source eco/clock_hold.tcl
 
 read_db $::env(ECO_BASE)
 read_corner_libraries
@@ -355,64 +356,9 @@ estimate_parasitics -global_routing
 reread_constraints
 report_links "Link ports repaired (global routing estimate)"
 
-# The clock tree keeps its wires. While the router runs, each clock net is
-# held as special wiring, shape for shape with the router's patches (which
-# the path iterator skips), and gets its own wire and guides back after.
-# The router's access points go first, because it crashed writing its own
-# over them while nets were held.
-foreach point [$block getAccessPoints] {
-  odb::dbAccessPoint_destroy $point
-}
-set path  [odb::new_dbWirePath]
-set step  [odb::new_dbWirePathShape]
-set walk  [odb::new_dbWirePathItr]
-set held {}
-foreach net [$block getNets] {
-  set wire [$net getWire]
-  if {[$net getSigType] ne "CLOCK" || $wire eq "NULL"} continue
-  set swire [odb::dbSWire_create $net ROUTED]
-  $walk begin $wire
-  while {[$walk getNextPath $path]} {
-    while {[$walk getNextShape $step]} {
-      set shape [odb::dbWirePathShape_shape_get $step]
-      if {[$shape isVia]} {
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} { set via [$shape getVia] }
-        set box [$via getBBox]
-        odb::dbSBox_create $swire $via [expr {[$shape xMin] - [$box xMin]}] [expr {[$shape yMin] - [$box yMin]}] NONE
-      } else {
-        odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
-      }
-    }
-  }
-  set decoder [odb::new_dbWireDecoder]
-  $decoder begin $wire
-  set last -1
-  while {1} {
-    set opcode [$decoder next]
-    if {$opcode == $::odb::dbWireDecoder_END_DECODE} break
-    if {$opcode == $::odb::dbWireDecoder_POINT || $opcode == $::odb::dbWireDecoder_POINT_EXT} {
-      set last [$decoder getJunctionId]
-    } elseif {$opcode == $::odb::dbWireDecoder_RECT} {
-      set id [$decoder getJunctionId]
-      lassign [$wire getCoord $last] x y
-      lassign [lmap offset {0 1 2 3} { $wire getData [expr {$id + $offset}] }] dx0 dy0 dx1 dy1
-      odb::dbSBox_create $swire [$decoder getLayer] [expr {$x + $dx0}] [expr {$y + $dy0}] \
-        [expr {$x + $dx1}] [expr {$y + $dy1}] NONE
-    }
-  }
-  odb::delete_dbWireDecoder $decoder
-  set guides {}
-  foreach guide [$net getGuides] {
-    set box [$guide getBox]
-    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
-      [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
-  }
-  $net clearGuides
-  $wire detach
-  $net setSpecial
-  dict set held $net [list $wire $guides]
-}
+# The clock tree keeps its wires: each clock net is held as special wiring
+# while the router runs (eco/clock_hold.tcl).
+set held [clock_hold::hold $block]
 utl::info FLW 117 "[dict size $held] clock nets held with their wires"
 
 # The router's incremental mode: every signal net that keeps its wires
@@ -437,20 +383,7 @@ for {set attempt 1} {1} {incr attempt} {
   utl::warn FLW 118 "route attempt $attempt stopped at $inst_name/$pin_name; [$net getName] cleared, routing again"
 }
 
-dict for {net entry} $held {
-  lassign $entry wire guides
-  foreach swire [$net getSWires] {
-    odb::dbSWire_destroy $swire
-  }
-  $net clearSpecial
-  $wire attach $net
-  foreach guide $guides {
-    lassign $guide layer via_layer x0 y0 x1 y1 congested on_term jumper
-    set guide [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
-    $guide setIsConnectedToTerm $on_term
-    $guide setIsJumper $jumper
-  }
-}
+clock_hold::release $held
 
 set file [open $report]
 set violations [regexp -all -line {^\s*violation type:} [read $file]]

@@ -14,7 +14,7 @@ ECO_REVISION_SETTINGS := $(ECO_PIN_LAYERS) $(SOUTH_WEST_WIDTH) $(PORT_BUDGET) $(
                 $(DONT_USE_CELLS) $(SLEW_MARGIN) $(SETUP_MARGIN) $(HOLD_MARGIN) $(HOLD_CELLS) $(PAD_CLOCK_SITES) \
                 $(ECO_ROUTE_TIMEOUT) $(FILL_CELLS)
 
-.PHONY: eco check-eco check-eco-fault fresh-eco
+.PHONY: eco check-eco check-eco-fault fresh-eco check-clock-hold
 
 # ------------------------------------------------------------------------------
 # ECO database, DEF and GDS
@@ -95,6 +95,25 @@ check-eco: fresh-eco fresh-final
 	check eco_port_clock env BUILD_DIR=$(ECO_BUILD_DIR) CHECK_DB=$(ECO_BUILD_DIR)/final.odb \
 	  $(OPENROAD) scripts/port_clock.tcl; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; false; fi
+
+# The ECO's hold and release of the clock nets (eco/clock_hold.tcl) on the
+# base alone, with no route between: every clock wire must come back as it
+# was, and the change check must still see a clock net whose wire is
+# destroyed (tests/cases/eco_change_faults.tcl) on that round trip.
+check-clock-hold: fresh-final
+	@mkdir -p $(ECO_LOG_DIR)
+	CHECK_BASE=$(BUILD_DIR)/final.odb CHECK_OUT=$(ECO_BUILD_DIR)/clock_hold.odb \
+	  $(OPENROAD) scripts/clock_hold_roundtrip.tcl > $(ECO_LOG_DIR)/clock_hold.log 2>&1 \
+	  || { tail -20 $(ECO_LOG_DIR)/clock_hold.log; false; }
+	CHECK_DB=$(ECO_BUILD_DIR)/clock_hold.odb CHECK_BASE=$(BUILD_DIR)/final.odb \
+	  $(OPENROAD) scripts/check_eco_changes.tcl > $(ECO_LOG_DIR)/clock_hold_changes.log 2>&1 \
+	  || { grep FAIL $(ECO_LOG_DIR)/clock_hold_changes.log; false; }
+	grep -q '^PASS clock_wires: ' $(ECO_LOG_DIR)/clock_hold_changes.log
+	! CHECK_DB=$(ECO_BUILD_DIR)/clock_hold.odb CHECK_BASE=$(BUILD_DIR)/final.odb CHECK_CASE=tests/cases/eco_change_faults.tcl \
+	  $(OPENROAD) scripts/check_eco_changes.tcl > $(ECO_LOG_DIR)/clock_hold_fault.log 2>&1
+	grep -q 'FAIL clock_wires: clock net .* shapes changed or removed' $(ECO_LOG_DIR)/clock_hold_fault.log
+	rm $(ECO_BUILD_DIR)/clock_hold.odb
+	@echo "check-clock-hold: clock wires keep their shapes through hold and release; a destroyed clock wire is refused"
 
 # Each check must refuse a damaged input and name every fault in it.
 ECO_FAULT_DIR := $(ECO_BUILD_DIR)/fault
