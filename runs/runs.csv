@@ -46,3 +46,5 @@ run,netlist,stage,wns_ps,tns_ps,hold_ps,overflow_tiles,drc,area_um2,cells,record
 44,full RTL (tracker 16),"trial to global route: tree builder with -distance_between_buffers 50, then as run 43",-91.3,,-18.8,0,not routed,,,21_clock_trunks_and_eco_route.rst
 45,full RTL (tracker 16),"f22cbb5's flow from run 39's placement: trunks over 60 um split in the tree stage, then as run 43; detailed route stopped by the end of the sitting after pass 3 (80 violations), databases lost with the machine",-27.7,,1.8,0,"router: 29,013 / 3,085 / 1,744 / 80 in passes 0 to 3; no final database",28740,,21_clock_trunks_and_eco_route.rst
 46,full RTL (tracker 16),"5dd5dea's ECO (incremental route) on run 39's final database; stopped by DRT-1231 in pass 2",,,,0,"router: 5,670 / 3,318 / 3,299 at 90% of pass 2",,,21_clock_trunks_and_eco_route.rst
+47,frozen RTL 954656c (tracker 16),"954656c's flow from synthesis; detailed route in its first pass at the end of the sitting (16,460 violations at 90%), databases lost with the machine",-31.1,-98.0,1.5,0,"router: 16,460 at 90% of pass 0; no final database",28661,79967,22_walk_grant_and_held_clock_eco.rst
+48,frozen RTL 954656c (tracker 16),"0cb0351's flow from synthesis, every figure to global route as run 47; detailed route stopped early in pass 1 (pass 0: 97.7 minutes, 17.5 processor-hours)",-31.1,-98.0,1.5,0,"router: 27,600 after pass 0; no final database",28661,79967,22_walk_grant_and_held_clock_eco.rst
