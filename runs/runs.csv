@@ -48,3 +48,4 @@ run,netlist,stage,wns_ps,tns_ps,hold_ps,overflow_tiles,drc,area_um2,cells,record
 46,full RTL (tracker 16),"5dd5dea's ECO (incremental route) on run 39's final database; stopped by DRT-1231 in pass 2",,,,0,"router: 5,670 / 3,318 / 3,299 at 90% of pass 2",,,21_clock_trunks_and_eco_route.rst
 47,frozen RTL 954656c (tracker 16),"954656c's flow from synthesis; detailed route in its first pass at the end of the sitting (16,460 violations at 90%), databases lost with the machine",-31.1,-98.0,1.5,0,"router: 16,460 at 90% of pass 0; no final database",28661,79967,22_walk_grant_and_held_clock_eco.rst
 48,frozen RTL 954656c (tracker 16),"0cb0351's flow from synthesis, every figure to global route as run 47; detailed route stopped early in pass 1 (pass 0: 97.7 minutes, 17.5 processor-hours)",-31.1,-98.0,1.5,0,"router: 27,600 after pass 0; no final database",28661,79967,22_walk_grant_and_held_clock_eco.rst
+49,frozen RTL 954656c (tracker 16),"83a97d4's flow from run 48's global-route database, alone on the machine; detailed route stopped in pass 2 (pass 0: 97.9 minutes, 17.1 processor-hours, same markers as run 48; pass 1: 131.9 minutes)",-31.1,-98.0,1.5,0,"router: 27,600 / 2,991 after passes 0 and 1; no final database",28661,79967,23_route_time_on_this_machine.rst

@@ -36,10 +36,13 @@ The base was laid out again from the frozen RTL (run 48, commit
 `0cb0351`'s flow, 12 threads). It reached global route in 105 minutes
 with setup at -31.1 ps and hold at +1.5 ps on the estimate (the same
 figures as run 47, whose databases were lost with the machine). On this
-machine the detailed route's first pass took 97.7 minutes (27,600
-violations; run 39's took 28.4), so the whole route would take about 9.5
-hours at that rate, beyond the route stage's 240-minute time-out; it was
-stopped in its second pass (record 22). The layout figures below
+machine the detailed route's first pass takes 98 minutes (27,600
+violations; run 39's took 28.4): run 48's, and run 49's on the same
+database with the machine to itself, which gave the same markers at the
+same time (record 23). At that rate the whole route would take 9 to 10
+hours, longer than a sitting and beyond the route stage's 240-minute
+time-out. Run 48 was stopped in its second pass, run 49 in its third
+(its second took 132 minutes against run 39's 43). The layout figures below
 therefore still come from run 39 and run 31, built from the RTL before
 the mend (commit `8aa58dc`). Two misses of run 39 stand in
 `signoff/pending`, keyed to their items (`slack:hold/*/FF` and
@@ -71,7 +74,8 @@ and signed-off base of the frozen RTL; base hold at FF on the AXI
 read-data inputs, base clock-pin slew and three SRAM clock advances at
 FF (run 39; the clock-trunk split of record 21 is meant to mend the
 first two and is not yet measured after a route); the ECO revision on
-the current flow; the flow's time on this machine; a clean `make
+the current flow; the flow's time on this machine (the base's route
+alone needs 9 to 10 hours, record 23); a clean `make
 signoff`.
 
 ## Targets
@@ -127,7 +131,8 @@ command), OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with
 of its inputs changes. Stage times of run 48 on this machine, 12 threads,
 with other work beside the front stages: synthesis to placement 16
 minutes, clock tree 33, global route 56, the detailed route's first pass
-98 (36.0 GB). Stage times of run 39 on 12 threads: detailed route
+98 (36.0 GB); run 49's first pass, alone on the machine, also 98 (record
+23). Stage times of run 39 on 12 threads: detailed route
 170 minutes (39.9 GB), threshold swaps 7; its floorplan to global route ran
 on 6 threads beside other trials (record 20). Run 31 on 12 threads:
 synthesis to placement 9 minutes, clock tree 15, global route 66, sign-off
