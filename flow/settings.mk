@@ -209,9 +209,11 @@ export SCAN_HOLD_MARGIN  = 5
 # give up more.
 export ROUTING_ADJUSTMENT = M2 0.45 M3 0.40 M4 0.20 M5 0.15 M6 0.15 M7 0.10
 # Detailed routing runs until no violation is left; a route that has not
-# ended after this many minutes fails the stage. Run 31's route needed 124
-# minutes on 12 threads for four passes, when it was cut at 57 violations.
-export ROUTE_TIMEOUT     = 240
+# ended after this many minutes fails the stage. Run 39's full route took
+# 170 minutes on 12 threads; on the machine of runs 48 and 49 its passes
+# took 3.1 to 3.4 times as long, about 9 to 10 hours for the route
+# (runs/23_route_time_on_this_machine.rst).
+export ROUTE_TIMEOUT     = 720
 export FILL_CELLS        = $(foreach vt,$(VT_TAGS),FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
 
 # The I/O ECO (eco/xce_eco.tcl) moves pins, places and repairs the port
