@@ -2,18 +2,20 @@ name,figure,value
 xce,bench_hit_latency_cycles,5
 xce,bench_lines_per_cycle,0.9991
 xce,bench_walk_step_cycles,5
-xce,cell_area_um2,12684.4
+xce,bench_walk_step_cycles_loaded,5
+xce,cell_area_um2,12509.6
 xce,core_area_um2,55682.2
 xce,die_area_um2,57868
-xce,excepted_endpoints,3554
+xce,excepted_endpoints,3558
 xce,exceptions,8
-xce,hold_slack_ns,0.002833
+xce,hold_slack_ns,-0.004127
 xce,max_delays_ns,1.176
 xce,period_ns,1.176
-xce,setup_slack_ns,0.014529
-xce,synth_cells,67228
-xce,timed_endpoints,113924
-xce,wire_length_um,784972
+xce,power_mw,82.8711
+xce,setup_slack_ns,0.020714
+xce,synth_cells,67593
+xce,timed_endpoints,114182
+xce,wire_length_um,832339
 xce_eco,bench_hit_latency_cycles,5
 xce_eco,bench_lines_per_cycle,0.9991
 xce_eco,bench_walk_step_cycles,5
