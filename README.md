@@ -54,8 +54,8 @@ is therefore run 31's ECO build, of the RTL before the mend (commit
 `8aa58dc`) on an earlier flow that routed every net again.
 
 Figures come from run 50 (commit `34c574a`, record 24; `make signoff`,
-signoff 1.6d) for `xce`, from run 31 (commit `5a38792`'s flow, record
-18) for `xce_eco`, and from the bench at commit `2782a4c`, each marked.
+signoff 1.6d) for `xce` and the bench, and from run 31 (commit `5a38792`'s flow, record
+18) for `xce_eco`, each marked.
 Paths and power that touch the SRAMs rest on their typical-only views
 and are estimates.
 
@@ -74,11 +74,11 @@ Each figure is sign-off's (signoff 1.6d) unless a script is named.
 
 | Target | Limit | `xce` (run 50 unless named) | `xce_eco` (run 31's ECO build, RTL before the mend, unless named) |
 |---|---|---|---|
-| Lines per cycle on TLB hits | >= 0.993 | 0.9991 (bench, `2782a4c`) | 0.9991 |
-| Hit latency, sequencer to AR | <= 5 cycles | 5 (bench, `2782a4c`) | 5 |
-| Walk step, PTE to next PTE read, idle and with the read tracker full | <= 6 cycles | 5 and 5 (bench, `2782a4c`) | 5 and 5 (same RTL) |
-| Coverage, lines and branches | >= 90% | 100%, 99.1% (bench, `2782a4c`) | same RTL |
-| Mutants | 26/30 and 14/20 | 30/30 and 19/20 (bench, `2782a4c`; the survivor is listed in the verification plan) | same RTL |
+| Lines per cycle on TLB hits | >= 0.993 | 0.9991 (bench, run 50's sign-off) | the base's RTL |
+| Hit latency, sequencer to AR | <= 5 cycles | 5 (bench, run 50's sign-off) | the base's RTL |
+| Walk step, PTE to next PTE read, idle and with the read tracker full | <= 6 cycles | 5 and 5 (bench, run 50's sign-off) | the base's RTL; run 31's build is of the RTL before the mend, whose loaded walk step is 25 cycles at depth 16 |
+| Coverage, lines and branches | >= 90% | 100%, 99.1% (run 50's sign-off) | the base's RTL |
+| Mutants | 26/30 and 14/20 | 30/30 and 19/20 (run 50's sign-off; the survivor is listed in the verification plan) | the base's RTL |
 | Setup slack, SS / TT / FF (func and capture) | >= 0 | +20.7 / +225.2 / +264.0 ps | +6.4 / +95.3 / +134.1 ps |
 | Setup slack, shift SS / TT / FF | >= 0 | +406.1 / +661.1 / +785.3 ps | +523.0 / +722.4 / +822.7 ps |
 | Hold slack, SS / TT / FF (every mode) | >= 0 | +6.1 / +0.9 / open: -4.1 ps (12 AXI read-data registers) | +6.2 / +7.2 / +0.1 ps |
