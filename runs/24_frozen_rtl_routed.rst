@@ -147,7 +147,10 @@ keys no item (sign-off names them ``slew/MODE/TT``), so sign-off asked
 for its removal. ``signoff/pending`` now holds run 50's misses, each keyed
 to its items: ``xce:slack:hold/*/FF``, ``xce:clocks:slew/*/TT``,
 ``xce:clocks:port_skew/*/SS/clk`` and ``xce:electrical:slew/*/SS``.
-The causes of the two clock-slew misses and of the port skew were not
+A second run of the slack, clocks and electrical checks alone (``--only``,
+its own ``--out``) with these rows gave each of the four checks' failing
+items as open under its row, with the same figures, and nothing failed
+outside them. The causes of the two clock-slew misses and of the port skew were not
 traced in this sitting, and no ECO on the routed database was written
 for any of the four.
 
@@ -182,11 +185,14 @@ base rather than the flow's example design.
 7 The ECO revision
 ==================
 
-``make signoff`` went on to build the ECO on run 50's base (extraction,
-then the ECO session with its incremental route), 51 minutes after the
-sign-off began. It was stopped before its end to close the records, so
-the ECO revision has no database, no checks and no sign-off from the
-frozen RTL.
+``make signoff`` went on to build the ECO on run 50's base. Its
+extraction ended, and the ECO session had found its 198 link ports (370
+port cells, 568 nets) when it was stopped, under a minute in, to free
+the machine for a sign-off run of the slack, clocks and electrical
+checks that tries the new pending rows' keys before the end of the
+sitting. The ECO's route, which needs about 40 GB, could not have ended
+in the time left. The ECO revision therefore has no database, no checks
+and no sign-off from the frozen RTL.
 
 8 What stays open
 =================
