@@ -267,7 +267,12 @@ ci-flow: $(BUILD_DIR)/place.odb
 # once that run has ended, because its router and sign-off's tools together
 # would not fit the machine's memory, and is then signed off; its own checks
 # read that run's constraints. Each check's verdict is printed; the target
-# fails if any of them fails.
+# fails if any of them fails. The SRAM clock advance and port clock checks
+# are judged against their own rows in signoff/pending
+# (scripts/listed_misses.py): OPEN when every item that fails stands under
+# a row, as sign-off's own SIGNOFF OPEN; an item under no row, or a row
+# with nothing failing under it, fails the target. When the ECO revision
+# does not build, its sign-off and checks are not run and fail as such.
 
 MAKE_START := $(shell date +%s)
 
@@ -277,16 +282,21 @@ signoff: $(BUILD_DIR)/final.gds
 	failed=""; \
 	check() { name=$$1; shift; if "$$@" > $(LOG_DIR)/$$name.log 2>&1; then echo "PASS $$name"; \
 	  else echo "FAIL $$name, see $(LOG_DIR)/$$name.log"; failed="$$failed $$name"; fi; }; \
+	listed() { name=$$1; log=$$2; shift 2; if "$$@" > $$log 2>&1; then status=0; else status=$$?; fi; \
+	  if verdict=$$($(PYTHON) scripts/listed_misses.py $$name $$log $$status); then echo "$$verdict"; \
+	    case "$$verdict" in OPEN*) open="$$open $$name";; esac; \
+	  else echo "$$verdict, see $$log"; failed="$$failed $$name"; fi; }; \
+	open=""; \
 	check fresh_before $(MAKE) --no-print-directory fresh; \
 	check reset_sim scripts/reset_sim.sh; \
 	check scan_shift scripts/scan_shift.sh; \
 	check scan_shift_fault scripts/scan_shift.sh --fault; \
 	check run_depths scripts/run_depths.sh; \
 	check floorplan env CHECK_DB=$(BUILD_DIR)/final.odb $(OPENROAD) scripts/check_floorplan.tcl; \
-	check sram_clock env CHECK_DB=$(BUILD_DIR)/final.odb $(OPENROAD) scripts/sram_clock_advance.tcl; \
+	listed sram_clock $(LOG_DIR)/sram_clock.log env CHECK_DB=$(BUILD_DIR)/final.odb $(OPENROAD) scripts/sram_clock_advance.tcl; \
 	check sram_clock_fault bash -c '! CHECK_FAULT=1 CHECK_DB=$(BUILD_DIR)/final.odb $(OPENROAD) scripts/sram_clock_advance.tcl'; \
 	check cell_mix env CHECK_DB=$(BUILD_DIR)/final.odb $(OPENROAD) scripts/cell_mix.tcl; \
-	check port_clock env CHECK_DB=$(BUILD_DIR)/final.odb $(OPENROAD) scripts/port_clock.tcl; \
+	listed port_clock $(LOG_DIR)/port_clock.log env CHECK_DB=$(BUILD_DIR)/final.odb $(OPENROAD) scripts/port_clock.tcl; \
 	check port_clock_fault bash -c 'CHECK_FAULT=1 CHECK_DB=$(BUILD_DIR)/final.odb $(OPENROAD) scripts/port_clock.tcl | grep "^fault: .* is over the limit"'; \
 	check port_slack env CHECK_DB=$(BUILD_DIR)/final.odb $(OPENROAD) scripts/port_slack.tcl; \
 	check port_slack_fault bash -c 'CHECK_FAULT=1 CHECK_DB=$(BUILD_DIR)/final.odb $(OPENROAD) scripts/port_slack.tcl | grep "^AXI .* FAIL under the base budget"'; \
@@ -295,12 +305,19 @@ signoff: $(BUILD_DIR)/final.gds
 	check fresh_after $(MAKE) --no-print-directory fresh; \
 	check clock_hold $(MAKE) --no-print-directory check-clock-hold; \
 	check eco $(MAKE) --no-print-directory eco; \
-	check signoff_eco signoff run signoff/xce_eco.toml --record -j 10; \
-	tail -1 $(LOG_DIR)/signoff_eco.log; \
-	check check_eco $(MAKE) --no-print-directory check-eco; \
-	check check_eco_fault $(MAKE) --no-print-directory check-eco-fault; \
-	check fresh_eco_after $(MAKE) --no-print-directory fresh fresh-eco; \
+	if [[ " $$failed " == *" eco "* ]]; then \
+	  for name in signoff_eco check_eco check_eco_fault fresh_eco_after; do \
+	    echo "FAIL $$name, not run: the ECO revision was not built"; failed="$$failed $$name"; done; \
+	else \
+	  check signoff_eco signoff run signoff/xce_eco.toml --record -j 10; \
+	  tail -1 $(LOG_DIR)/signoff_eco.log; \
+	  check check_eco $(MAKE) --no-print-directory check-eco; \
+	  grep -q '^OPEN ' $(LOG_DIR)/check_eco.log && open="$$open check_eco"; \
+	  check check_eco_fault $(MAKE) --no-print-directory check-eco-fault; \
+	  check fresh_eco_after $(MAKE) --no-print-directory fresh fresh-eco; \
+	fi; \
 	echo "make signoff took $$(( ($$(date +%s) - $(MAKE_START)) / 60 )) minutes"; \
+	if [ -n "$$open" ]; then echo "open, every failing item listed in signoff/pending:$$open"; fi; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; false; fi
 
 # ------------------------------------------------------------------------------

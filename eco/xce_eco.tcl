@@ -6,6 +6,7 @@ source flow/common.tcl
 source flow/stage_timing.tcl
 source scripts/extraction.tcl
 source eco/clock_hold.tcl
+source eco/access_retry.tcl
 
 read_db $::env(ECO_BASE)
 read_corner_libraries
@@ -368,20 +369,30 @@ utl::info FLW 117 "[dict size $held] clock nets held with their wires"
 # (ECO_ROUTE_TIMEOUT) fails it otherwise, as does a route that ends with
 # violations, whose database is kept beside it for diagnosis only.
 #
-# A pass that tears up an unchanged net can stop on a pin whose only access
-# point lies outside the worker's window (DRT-1231, run 46). That net then
-# loses its wires too and the route starts again, up to three times.
-set report [stage_report eco_route_drc.rpt]
-for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route -output_drc $report -verbose 1} message]} break
-  if {$attempt == 3 || ![regexp {No access point for (\S+)/([^/ ]+)} $message -> inst_name pin_name]} {
-    error $message
-  }
-  set iterm [[$block findInst $inst_name] findITerm $pin_name]
+# A pass can stop on a pin of a net that keeps its wires when every access
+# point of that pin lies outside the worker's window (DRT-1231, run 46 and
+# the ECO on run 39's base). That net then loses its wires too, so that the
+# router draws it afresh, and the route starts again (eco/access_retry.tcl),
+# up to ECO_ACCESS_ATTEMPTS runs; the same pin twice or any other error
+# fails the stage.
+proc clear_pin_net {inst_name pin_name} {
+  set block [ord::get_db_block]
+  set inst [access_retry::find_inst $block $inst_name]
+  if {$inst eq ""} { utl::error FLW 119 "no instance $inst_name for the router's DRT-1231 at $inst_name/$pin_name" }
+  set iterm [$inst findITerm $pin_name]
+  if {$iterm eq "NULL" || $iterm eq ""} { utl::error FLW 120 "$inst_name has no pin $pin_name" }
   set net [$iterm getNet]
+  if {$net eq "NULL" || [$net isSpecial]} {
+    utl::error FLW 121 "the pin $inst_name/$pin_name of the router's DRT-1231 has no net that could be cleared"
+  }
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-  utl::warn FLW 118 "route attempt $attempt stopped at $inst_name/$pin_name; [$net getName] cleared, routing again"
+  utl::warn FLW 118 "route stopped on DRT-1231 at $inst_name/$pin_name; [$net getName] cleared, routing again"
 }
+
+set report [stage_report eco_route_drc.rpt]
+set retried [access_retry::route [list detailed_route -output_drc $report -verbose 1] clear_pin_net \
+  $::env(ECO_ACCESS_ATTEMPTS)]
+utl::info FLW 122 "route ended after [expr {[llength $retried] + 1}] attempts; nets cleared at: [join $retried {, }]"
 
 clock_hold::release $held
 

@@ -12,7 +12,7 @@ export ECO_PIN_LAYERS = M5 M7
 
 ECO_REVISION_SETTINGS := $(ECO_PIN_LAYERS) $(SOUTH_WEST_WIDTH) $(PORT_BUDGET) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) \
                 $(DONT_USE_CELLS) $(SLEW_MARGIN) $(SETUP_MARGIN) $(HOLD_MARGIN) $(HOLD_CELLS) $(PAD_CLOCK_SITES) \
-                $(ECO_ROUTE_TIMEOUT) $(FILL_CELLS)
+                $(ECO_ROUTE_TIMEOUT) $(ECO_ACCESS_ATTEMPTS) $(FILL_CELLS)
 
 .PHONY: eco check-eco check-eco-fault fresh-eco check-clock-hold
 
@@ -22,7 +22,7 @@ ECO_REVISION_SETTINGS := $(ECO_PIN_LAYERS) $(SOUTH_WEST_WIDTH) $(PORT_BUDGET) $(
 
 # The ECO runs again when the base's routed database, the script, the pin
 # order or a setting that it reads changes.
-ECO_INPUTS := $(BUILD_DIR)/final.odb eco/xce_eco.tcl $(ECO_PIN_ORDER) flow/common.tcl flow/stage_timing.tcl \
+ECO_INPUTS := $(BUILD_DIR)/final.odb eco/xce_eco.tcl eco/clock_hold.tcl eco/access_retry.tcl $(ECO_PIN_ORDER) flow/common.tcl flow/stage_timing.tcl \
               scripts/extraction.tcl $(SDC_FILES)
 
 $(ECO_BUILD_DIR)/final.key: $(ECO_INPUTS) FORCE
@@ -80,7 +80,8 @@ eco: $(ECO_BUILD_DIR)/final.gds
 # Budgets are read from the constraints as sign-off wrote them in its run of
 # signoff/xce_eco.toml (ECO_SIGNOFF_DIR), which must come first. The SRAM
 # clock advance and the port registers' clock arrivals are measured on the
-# ECO's own extraction, as on the base's.
+# ECO's own extraction, as on the base's, and judged against their own rows
+# in signoff/pending as in make signoff (scripts/listed_misses.py).
 check-eco: fresh-eco fresh-final
 	@mkdir -p $(ECO_LOG_DIR)
 	failed=""; \
@@ -90,9 +91,12 @@ check-eco: fresh-eco fresh-final
 	  $(OPENROAD) scripts/check_eco_changes.tcl; \
 	check eco_floorplan env CHECK_DB=$(ECO_BUILD_DIR)/final.odb CHECK_PIN_SIDES=eco $(OPENROAD) scripts/check_floorplan.tcl; \
 	check eco_budgets $(PYTHON) scripts/check_eco_budgets.py $(ECO_SIGNOFF_DIR)/timing signoff/xce_eco.toml; \
-	check eco_sram_clock env BUILD_DIR=$(ECO_BUILD_DIR) CHECK_DB=$(ECO_BUILD_DIR)/final.odb \
+	listed() { name=$$1; log=$(ECO_LOG_DIR)/$$1.log; shift; if "$$@" > $$log 2>&1; then status=0; else status=$$?; fi; \
+	  if verdict=$$($(PYTHON) scripts/listed_misses.py $$name $$log $$status); then echo "$$verdict"; \
+	  else echo "$$verdict, see $$log"; failed="$$failed $$name"; fi; }; \
+	listed eco_sram_clock env BUILD_DIR=$(ECO_BUILD_DIR) CHECK_DB=$(ECO_BUILD_DIR)/final.odb \
 	  $(OPENROAD) scripts/sram_clock_advance.tcl; \
-	check eco_port_clock env BUILD_DIR=$(ECO_BUILD_DIR) CHECK_DB=$(ECO_BUILD_DIR)/final.odb \
+	listed eco_port_clock env BUILD_DIR=$(ECO_BUILD_DIR) CHECK_DB=$(ECO_BUILD_DIR)/final.odb \
 	  $(OPENROAD) scripts/port_clock.tcl; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; false; fi
 

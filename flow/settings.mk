@@ -221,6 +221,10 @@ export FILL_CELLS        = $(foreach vt,$(VT_TAGS),FILLERxp5_ASAP7_75t_$(vt) FIL
 # ECO that has not ended after this many minutes fails. The base's full
 # route took 170 minutes on 12 threads (run 39).
 export ECO_ROUTE_TIMEOUT = 240
+# Runs of the ECO's route in all: after a stop on DRT-1231 the pin's net
+# loses its wires and the route runs again (eco/access_retry.tcl). Each run
+# starts from the ECO's placement, so the time-out above bounds them all.
+export ECO_ACCESS_ATTEMPTS = 8
 
 # Threshold swaps on the routed database (flow/threshold_swap.tcl): setup
 # margin at SS and hold margin in ps on its extraction, which equals
