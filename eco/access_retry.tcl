@@ -52,7 +52,7 @@ proc access_retry::route {route clear max_attempts} {
   set cleared {}
   for {set attempt 1} {1} {incr attempt} {
     set output ""
-    set failed [catch {tee -variable output {*}$route} message]
+    set failed [catch {tee -variable output $route} message]
     if {!$failed} { return $cleared }
     if {$message ne "DRT-1231"} {
       error "route attempt $attempt stopped: $message"

@@ -370,8 +370,8 @@ utl::info FLW 117 "[dict size $held] clock nets held with their wires"
 # violations, whose database is kept beside it for diagnosis only.
 #
 # A pass can stop on a pin of a net that keeps its wires when every access
-# point of that pin lies outside the worker's window (DRT-1231, run 46 and
-# the ECO on run 39's base). That net then loses its wires too, so that the
+# point of that pin lies outside the worker's window (DRT-1231: run 46, and
+# make signoff of commit 7182837 at u_cmd_queue.advance_src_va[11]/SE). That net then loses its wires too, so that the
 # router draws it afresh, and the route starts again (eco/access_retry.tcl),
 # up to ECO_ACCESS_ATTEMPTS runs; the same pin twice or any other error
 # fails the stage.
@@ -384,6 +384,10 @@ proc clear_pin_net {inst_name pin_name} {
   set net [$iterm getNet]
   if {$net eq "NULL" || [$net isSpecial]} {
     utl::error FLW 121 "the pin $inst_name/$pin_name of the router's DRT-1231 has no net that could be cleared"
+  }
+  # a net without guides is left unrouted by the router, without a word
+  if {![llength [$net getGuides]]} {
+    utl::error FLW 123 "[$net getName] of the router's DRT-1231 at $inst_name/$pin_name has no guides to be routed from"
   }
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   utl::warn FLW 118 "route stopped on DRT-1231 at $inst_name/$pin_name; [$net getName] cleared, routing again"

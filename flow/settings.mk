@@ -218,9 +218,11 @@ export FILL_CELLS        = $(foreach vt,$(VT_TAGS),FILLERxp5_ASAP7_75t_$(vt) FIL
 
 # The I/O ECO (eco/xce_eco.tcl) moves pins, places and repairs the port
 # logic, and routes the nets that it changed until no violation is left; an
-# ECO that has not ended after this many minutes fails. The base's full
-# route took 170 minutes on 12 threads (run 39).
-export ECO_ROUTE_TIMEOUT = 240
+# ECO that has not ended after this many minutes fails. Its router reads the
+# whole die in every pass, as the base's does: its first pass on run 39's
+# base took 29.1 minutes against 28.4 for that base's full route (records
+# 20 and 21), so it has the base's time-out.
+export ECO_ROUTE_TIMEOUT = 720
 # Runs of the ECO's route in all: after a stop on DRT-1231 the pin's net
 # loses its wires and the route runs again (eco/access_retry.tcl). Each run
 # starts from the ECO's placement, so the time-out above bounds them all.
