@@ -16,10 +16,14 @@
 namespace eval clock_hold {}
 
 # Holds every clock net that has a wire. Returns a dictionary from each held
-# net to its detached wire and its guides.
-proc clock_hold::hold {block} {
-  foreach point [$block getAccessPoints] {
-    odb::dbAccessPoint_destroy $point
+# net to its detached wire and its guides. The block's access points are
+# destroyed first unless keep_access is set, for a route that reads them
+# (detailed_route -no_pin_access) and writes none.
+proc clock_hold::hold {block {keep_access 0}} {
+  if {!$keep_access} {
+    foreach point [$block getAccessPoints] {
+      odb::dbAccessPoint_destroy $point
+    }
   }
   set path [odb::new_dbWirePath]
   set step [odb::new_dbWirePathShape]

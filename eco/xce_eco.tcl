@@ -8,7 +8,10 @@ source scripts/extraction.tcl
 source eco/clock_hold.tcl
 source eco/access_retry.tcl
 
-read_db $::env(ECO_BASE)
+# The route runs in a session of its own (ECO_STEP=route) on the database
+# that the ECO step writes (ECO_PLACED); the other steps read the base.
+set step [expr {[info exists ::env(ECO_STEP)] ? $::env(ECO_STEP) : "eco"}]
+read_db [expr {$step eq "route" ? $::env(ECO_PLACED) : $::env(ECO_BASE)}]
 read_corner_libraries
 set ::clock_tree_built 1
 read_constraints
@@ -17,9 +20,24 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -
 # Extraction rewrites the wires that it reads, and they would be written
 # with the ECO. The base is therefore extracted first, by this script in a
 # session of its own (ECO_STEP=extract), into ECO_SPEF.
-if {[info exists ::env(ECO_STEP)] && $::env(ECO_STEP) eq "extract"} {
+if {$step eq "extract"} {
   extract_routed_parasitics
   write_spef $::env(ECO_SPEF)
+  exit
+}
+
+# Worst link port paths, appended to the stage report under a title
+proc report_links {title} {
+  set report [stage_report eco_timing.rpt]
+  set file [open $report a]
+  puts $file "\n$title\n"
+  close $file
+  report_checks -path_delay max -corner slow -through [get_ports {cmd_* cpl_*}] -format end -group_path_count 10 >> $report
+  report_checks -path_delay min -corner fast -through [get_ports {cmd_* cpl_*}] -format end -group_path_count 10 >> $report
+}
+
+if {$step eq "route"} {
+  source eco/xce_eco_route.tcl
   exit
 }
 
@@ -299,16 +317,6 @@ foreach net $cleared {
 }
 reread_constraints
 
-# Worst link port paths, appended to the stage report under a title
-proc report_links {title} {
-  set report [stage_report eco_timing.rpt]
-  set file [open $report a]
-  puts $file "\n$title\n"
-  close $file
-  report_checks -path_delay max -corner slow -through [get_ports {cmd_* cpl_*}] -format end -group_path_count 10 >> $report
-  report_checks -path_delay min -corner fast -through [get_ports {cmd_* cpl_*}] -format end -group_path_count 10 >> $report
-}
-
 file delete [stage_report eco_timing.rpt]
 report_links "Link ports moved, before repair (placement estimate on their nets)"
 
@@ -357,77 +365,26 @@ estimate_parasitics -global_routing
 reread_constraints
 report_links "Link ports repaired (global routing estimate)"
 
-# The clock tree keeps its wires: each clock net is held as special wiring
-# while the router runs (eco/clock_hold.tcl).
-set held [clock_hold::hold $block]
-utl::info FLW 117 "[dict size $held] clock nets held with their wires"
-
-# The router's incremental mode: every signal net that keeps its wires
-# counts as routed, the first passes route the nets without wires, and the
-# later passes repair what is left with every signal net an ordinary one.
-# It runs until no violation is left; the stage's time-out
-# (ECO_ROUTE_TIMEOUT) fails it otherwise, as does a route that ends with
-# violations, whose database is kept beside it for diagnosis only.
-#
-# A pass can stop on a pin of a net that keeps its wires when every access
-# point of that pin lies outside the worker's window (DRT-1231: run 46, and
-# make signoff of commit 7182837 at u_cmd_queue.advance_src_va[11]/SE). That net then loses its wires too, so that the
-# router draws it afresh, and the route starts again (eco/access_retry.tcl),
-# up to ECO_ACCESS_ATTEMPTS runs; the same pin twice or any other error
-# fails the stage.
-proc clear_pin_net {inst_name pin_name} {
-  set block [ord::get_db_block]
-  set inst [access_retry::find_inst $block $inst_name]
-  if {$inst eq ""} { utl::error FLW 119 "no instance $inst_name for the router's DRT-1231 at $inst_name/$pin_name" }
-  set iterm [$inst findITerm $pin_name]
-  if {$iterm eq "NULL" || $iterm eq ""} { utl::error FLW 120 "$inst_name has no pin $pin_name" }
-  set net [$iterm getNet]
-  if {$net eq "NULL" || [$net isSpecial]} {
-    utl::error FLW 121 "the pin $inst_name/$pin_name of the router's DRT-1231 has no net that could be cleared"
-  }
-  # a net without guides is left unrouted by the router, without a word
-  if {![llength [$net getGuides]]} {
-    utl::error FLW 123 "[$net getName] of the router's DRT-1231 at $inst_name/$pin_name has no guides to be routed from"
-  }
-  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-  utl::warn FLW 118 "route stopped on DRT-1231 at $inst_name/$pin_name; [$net getName] cleared, routing again"
+# The router runs in a session of its own (ECO_STEP=route,
+# eco/xce_eco_route.tcl) on the database written here, and reads the access
+# points found here instead of finding its own (detailed_route
+# -no_pin_access). They are found while every net is still an ordinary one,
+# as in the base's route: with the clock nets held as fixed wiring, the
+# access search counts their shapes as obstructions (on the flow's example
+# design 2,270 access points against 2,332 with the 6 clock nets free), so
+# a pin whose base wire ends on an access point that the held clock shapes
+# remove can be left with none inside the router's window, and the router
+# stops on it (DRT-1231, make signoff of commit 7182837).
+foreach point [$block getAccessPoints] {
+  odb::dbAccessPoint_destroy $point
 }
+pin_access
+utl::info FLW 124 "[llength [$block getAccessPoints]] access points found with every net an ordinary one"
 
-set report [stage_report eco_route_drc.rpt]
-set retried [access_retry::route [list detailed_route -output_drc $report -verbose 1] clear_pin_net \
-  $::env(ECO_ACCESS_ATTEMPTS)]
-utl::info FLW 122 "route ended after [expr {[llength $retried] + 1}] attempts; nets cleared at: [join $retried {, }]"
-
-clock_hold::release $held
-
-set file [open $report]
-set violations [regexp -all -line {^\s*violation type:} [read $file]]
+# The base's cells by name, for the route session's change tally
+set file [open $::env(ECO_BASE_CELLS) w]
+dict for {inst entry} $base {
+  puts $file [list [$inst getName] {*}[lrange $entry 0 3]]
+}
 close $file
-if {$violations} {
-  write_db $::env(BUILD_DIR)/eco_failed.odb
-  utl::error FLW 144 "$violations router violations remain after the ECO's last pass ($report)"
-}
-check_antennas -report_file [stage_report eco_antennas.rpt]
-
-# ------------------------------------------------------------------------------
-# Fill and output
-# ------------------------------------------------------------------------------
-
-filler_placement $::env(FILL_CELLS)
-check_placement -verbose
-global_connect
-
-set tally {}
-dict for {inst change} [changed_cells] { dict incr tally $change }
-utl::info FLW 116 "changed cells after routing: $tally"
-
-write_db $::env(ECO_OUT)
-write_def $::env(BUILD_DIR)/final.def
-
-# Extraction drops the router's patches, so it comes after the database
-# and the DEF are written.
-extract_routed_parasitics
-reread_constraints
-report_links "Link ports routed (extracted)"
-report_worst_slack -max
-report_worst_slack -min
+write_db $::env(ECO_PLACED)

@@ -22,7 +22,7 @@ ECO_REVISION_SETTINGS := $(ECO_PIN_LAYERS) $(SOUTH_WEST_WIDTH) $(PORT_BUDGET) $(
 
 # The ECO runs again when the base's routed database, the script, the pin
 # order or a setting that it reads changes.
-ECO_INPUTS := $(BUILD_DIR)/final.odb eco/xce_eco.tcl eco/clock_hold.tcl eco/access_retry.tcl $(ECO_PIN_ORDER) flow/common.tcl flow/stage_timing.tcl \
+ECO_INPUTS := $(BUILD_DIR)/final.odb eco/xce_eco.tcl eco/xce_eco_route.tcl eco/clock_hold.tcl eco/access_retry.tcl $(ECO_PIN_ORDER) flow/common.tcl flow/stage_timing.tcl \
               scripts/extraction.tcl $(SDC_FILES)
 
 $(ECO_BUILD_DIR)/final.key: $(ECO_INPUTS) FORCE
@@ -30,11 +30,15 @@ $(ECO_BUILD_DIR)/final.key: $(ECO_INPUTS) FORCE
 	@{ sha256sum $(ECO_INPUTS); echo '$(ECO_REVISION_SETTINGS)'; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-# Two sessions of the script: the base's extraction, whose rewritten wires
-# are thrown away with its session, then the ECO itself, which routes the
-# nets that it changed among the base's wires, fills, and writes final.def
+# Three sessions of the script: the base's extraction, whose rewritten
+# wires are thrown away with its session; the ECO's pins, placement, repair
+# and global route, which find every pin's access points and write the
+# database and the base's cells for the route; and the route
+# (eco/xce_eco_route.tcl), which routes the nets that the ECO changed among
+# the base's wires on those access points, fills, and writes final.def
 # beside the database. Reports go under the ECO's own folder.
-ECO_ENV := BUILD_DIR=$(ECO_BUILD_DIR) ECO_BASE=$(BUILD_DIR)/final.odb ECO_SPEF=$(ECO_BUILD_DIR)/base.spef
+ECO_ENV := BUILD_DIR=$(ECO_BUILD_DIR) ECO_BASE=$(BUILD_DIR)/final.odb ECO_SPEF=$(ECO_BUILD_DIR)/base.spef \
+           ECO_PLACED=$(ECO_BUILD_DIR)/eco_placed.odb ECO_BASE_CELLS=$(ECO_BUILD_DIR)/eco_base_cells.txt
 
 # As fresh-STAGE in the Makefile: the ECO's database and GDS, checked
 # without building
@@ -49,10 +53,13 @@ $(ECO_BUILD_DIR)/final.odb: $(ECO_BUILD_DIR)/final.key
 	@mkdir -p $(ECO_LOG_DIR) $(ECO_BUILD_DIR)/reports
 	$(ECO_ENV) ECO_STEP=extract $(OPENROAD) eco/xce_eco.tcl > $(ECO_LOG_DIR)/eco_extract.log 2>&1 \
 	  || { tail -20 $(ECO_LOG_DIR)/eco_extract.log; false; }
-	$(ECO_ENV) ECO_STEP=eco ECO_PIN_ORDER=$(ECO_PIN_ORDER) ECO_OUT=$@.tmp timeout $(ECO_ROUTE_TIMEOUT)m $(OPENROAD) eco/xce_eco.tcl \
-	  > $(ECO_LOG_DIR)/eco.log 2>&1 || { status=$$?; tail -20 $(ECO_LOG_DIR)/eco.log; \
-	  if [ $$status = 124 ]; then echo "the ECO did not end within $(ECO_ROUTE_TIMEOUT) minutes"; fi; false; }
+	$(ECO_ENV) ECO_STEP=eco ECO_PIN_ORDER=$(ECO_PIN_ORDER) $(OPENROAD) eco/xce_eco.tcl \
+	  > $(ECO_LOG_DIR)/eco.log 2>&1 || { tail -20 $(ECO_LOG_DIR)/eco.log; false; }
 	rm $(ECO_BUILD_DIR)/base.spef
+	$(ECO_ENV) ECO_STEP=route ECO_OUT=$@.tmp timeout $(ECO_ROUTE_TIMEOUT)m $(OPENROAD) eco/xce_eco.tcl \
+	  > $(ECO_LOG_DIR)/eco_route.log 2>&1 || { status=$$?; tail -20 $(ECO_LOG_DIR)/eco_route.log; \
+	  if [ $$status = 124 ]; then echo "the ECO's route did not end within $(ECO_ROUTE_TIMEOUT) minutes"; fi; false; }
+	rm $(ECO_BUILD_DIR)/eco_placed.odb $(ECO_BUILD_DIR)/eco_base_cells.txt
 	mv $@.tmp $@
 
 $(ECO_BUILD_DIR)/final.def: $(ECO_BUILD_DIR)/final.odb
