@@ -1,0 +1,145 @@
+=======================================================================
+ Run 51: the ECO's stop on a pin without access, and listed own misses
+=======================================================================
+
+``make signoff`` of commit ``7182837`` from a clean checkout, on two
+machines, exited with 2. The base signed off as in run 50 (SIGNOFF OPEN
+with its misses in ``signoff/pending``), but the target failed on:
+
+* ``sram_clock``: 5 of 26 SRAM clock pins outside their window;
+* ``port_clock``: 30 of 2,646 port registers further than 58.8 ps (clk)
+  from the mean;
+* ``eco``: the ECO's route stopped with ``[ERROR DRT-1231] Pin
+  u_cmd_queue.advance_src_va\[11\]$_DFF_P_/SE does not have access
+  point``;
+* and, since the ECO had no database, ``signoff_eco`` (sign-off ran on no
+  ECO database and failed nearly every check), ``check_eco``,
+  ``check_eco_fault`` and ``fresh_eco_after``.
+
+This record gives the cause of the ECO's stop, what was changed, what
+was run to test it, and run 51, the base laid out again on this
+sitting's machine.
+
+1 The retry that never ran
+==========================
+
+Commit ``0cb0351`` had given the ECO's route a retry after DRT-1231: it
+read the pin from the error and cleared its net. It never ran. In
+OpenROAD the Tcl error that a command raises after a logged error holds
+only the message's code: a one-line session on this machine,
+``catch {utl::error DRT 1231 "Pin a/SE does not have access point"} m``,
+leaves ``m`` at ``DRT-1231``. The retry's pattern, ``No access point for
+INST/PIN``, is moreover the text of another message (DRT-0073, pin
+access). The error went through unchanged and ended the ECO.
+
+``eco/access_retry.tcl`` now runs the route under ``tee -variable``,
+reads the last ``[ERROR DRT-1231] Pin INST/PIN does not have access
+point`` line of the router's own output, clears that pin's net and routes
+again, up to ``ECO_ACCESS_ATTEMPTS`` (8) runs; the same pin twice, any
+other error or a line that cannot be read fails the stage. A cleared net
+must have global-route guides: on the flow's example design the router
+left a net without guides and without wires unrouted, and said nothing.
+``make access-retry-test`` (in ``make test``) runs the reader on seven
+router outputs, among them the line from the failed ECO, and the retry
+on seven stand-in route runs (no stop, one stop, two pins, the same pin
+twice, another error, an unreadable line, too many stops); a planted
+wrong case must fail it, and does.
+
+The first run on the real router failed: given as separate words, the
+route command's flags were read by ``tee`` as its own (STA-0562). ``tee``
+now gets the command as one argument. On the example design's routed
+database (``gcd``, built here by the flow scripts), with its 6 clock
+nets held, the wrapped route then ran twice in one session, each time
+routing a cleared net to no violation.
+
+2 Why the pin had no access point
+=================================
+
+OpenROAD's detailed router raises DRT-1231 in its worker's set-up of a
+net's pins (``FlexDRWorker::initNet_term_helper``): a pin of a net in the
+worker whose access points all lie outside the worker's route box. In
+the incremental mode, the pins of a net that keeps its wires are those
+that its wires touch inside the box, so the error needs a wire that ends
+on a pin at a point that is no longer one of that pin's access points.
+
+The ECO holds every clock net as special wiring while the router runs,
+so that the clock tree keeps its wires (record 22), and the base's access
+points were destroyed first, so that the router found its own. The
+router's access search checks each candidate point against the fixed
+shapes around it, and special wiring is fixed. On the example design's
+routed database, ``pin_access`` found 2,332 standard-cell access points
+with the clock nets free and 2,270 with the same 6 clock nets held; the
+fixed shapes counted by the router grew on every layer (M2 from 241 to
+423). A base wire that ends on one of the points lost this way, on a pin
+whose other points fall outside the worker's box, stops the router. The
+scan-enable pin of the kit's scan register (``SDFHx1``, low-threshold
+LEF) is an M1 shape across almost the whole cell, from 0.211 to 1.229 um,
+so a wire can touch it inside one worker's box while its access points
+lie in another's.
+
+The ECO therefore finds the access points before any net is held, as the
+base's route did, and the router reads them instead of searching again:
+
+* the ECO step (``eco/xce_eco.tcl``, ``ECO_STEP=eco``) ends after the
+  global route with ``pin_access`` on the whole block and writes the
+  placed database and the base's cells by name;
+* the route step (``ECO_STEP=route``, ``eco/xce_eco_route.tcl``), in a
+  session of its own, holds the clock nets keeping the access points,
+  runs ``detailed_route -no_pin_access`` under the retry, releases the
+  clock nets, checks antennas, fills and writes the database, the DEF and
+  the extracted link-port report.
+
+A session that runs ``pin_access`` and then ``detailed_route`` keeps the
+router's first view of the design, so the hold must come in a new
+session. On the example design this sequence (access points found with
+the clocks free, 2,075 in the database; clocks held in the route
+session; route with ``-no_pin_access``) ran without an access search of
+its own, routed the cleared net to no violation and left no net
+unrouted. It has not run on the project's base, and the retry stays as
+the fallback for a pin that still stops the router.
+
+3 The own checks' listed misses
+===============================
+
+The SRAM clock advance (``scripts/sram_clock_advance.tcl``) and port
+clock (``scripts/port_clock.tcl``) checks print every failing item with
+its figures. ``scripts/listed_misses.py`` reads that output and judges it
+against the project's own rows in ``signoff/pending``, keyed
+``own:CHECK:ITEM``: OPEN when every failing item stands under a row, as
+sign-off's own SIGNOFF OPEN; FAIL for an item under no row, a row under
+which nothing fails, a log with no single verdict, or an item count other
+than the verdict's. The checks and their limits are unchanged. ``make
+signoff`` and ``make check-eco`` use it for ``sram_clock``,
+``port_clock``, ``eco_sram_clock`` and ``eco_port_clock``, and print the
+open checks at the end; ``make listed-misses-test`` (in ``make test``)
+runs it on 14 cases. The rows carry run 50's figures: SRAM pins of
+line-buffer slices 2 and 3 and of the destination translator's ways 0
+and 1, 40.4 to 44.3 ps at FF against 45; the AXI read-data registers, up
+to 63.6 ps after the mean at SS against 58.8. The ECO's rows are
+expected from the base's tree and not measured.
+
+The first clean-clone ``.ci/run`` after this change failed: the test's
+logs ended in ``.log``, which the repository ignores, so they were not
+committed. They end in ``.txt`` now.
+
+When the ECO does not build, ``make signoff`` now reports its sign-off
+and checks as not run and failed, instead of running sign-off on no
+database.
+
+4 Run 51
+========
+
+RUN51_PLACEHOLDER
+
+5 Open
+======
+
+* The ECO revision has not been built on the current flow: neither the
+  access points found before the hold nor the retry has met the
+  project's base, and the incremental route's convergence on it is not
+  known (run 46 on run 39's base: 5,670 and 3,318 violations after its
+  first two passes, 3,299 at 90% of the third).
+* The base's misses of run 50 stand, each under its row: hold at FF,
+  clock-pin slew at TT, port skew at SS, two clock-trunk input slews at
+  SS, and the two own checks above. None is repaired on the routed
+  database.

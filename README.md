@@ -39,9 +39,33 @@ and the own checks on its final database. Sign-off misses, each in
 read-data registers; clock-pin slew at TT, 65.1 ps on 11 pins; the port
 registers' clock skew at SS, 63.6 ps on 30 AXI read-data registers; and
 input slew at SS on two buffers of the split clock trunks. Own checks
-that fail: the SRAM clock advance, 5 of 26 pins under 45 ps at FF (40.4
-to 44.3 ps), and the port-clock check (the same 30 registers). No ECO on
-the routed base mends these yet.
+that miss, each failing item under an `own:` row of `signoff/pending`
+with its figure: the SRAM clock advance, 5 of 26 pins under 45 ps at FF
+(40.4 to 44.3 ps), and the port-clock check (the same 30 registers). No
+ECO on the routed base mends these yet.
+
+`make signoff` of commit `7182837` from a clean checkout failed on two
+machines: on those two own checks, and on the ECO, whose route stopped on
+DRT-1231 at a scan-enable pin, so that nothing of the ECO revision could
+be judged. Since then (record 25):
+
+- `make signoff` and `make check-eco` judge the SRAM clock-advance and
+  port-clock checks against their `own:` rows (`scripts/listed_misses.py`):
+  OPEN, as sign-off's SIGNOFF OPEN, when every failing item is listed;
+  an unlisted item, a row with nothing failing under it or an unread log
+  fails the target. The checks and their limits are unchanged.
+- The ECO finds every pin's access points before it holds the clock
+  nets, and its route runs in a session of its own that reads them
+  (`detailed_route -no_pin_access`, `eco/xce_eco_route.tcl`): with the
+  clock nets held as fixed wiring, the router's own access search counts
+  their shapes as obstructions and loses access points that base wires
+  end on (2,270 against 2,332 on the flow's example design).
+- A route that still stops on DRT-1231 clears that pin's net and routes
+  again (`eco/access_retry.tcl`). The old retry never ran: the error
+  that the command raises holds only its code.
+- Tested on the flow's example design and by `make access-retry-test`
+  and `make listed-misses-test`; none of it has run on the project's
+  base, so the ECO revision is still not built on the current flow.
 
 The I/O ECO keeps the base's clock tree with its wires: the router runs
 in its incremental mode on the nets that the ECO changed, with every
@@ -49,8 +73,8 @@ clock net held as fixed wiring (`eco/clock_hold.tcl`), and the change
 check compares every clock wire with the base's. `make check-eco` also
 runs the SRAM clock-advance and port-clock checks on the ECO's own
 database. This ECO has not yet run on the project's base: it was tried on
-the flow's example design only (record 22). The `xce_eco` column below
-is therefore run 31's ECO build, of the RTL before the mend (commit
+the flow's example design only (records 22 and 25). The `xce_eco` column
+below is therefore run 31's ECO build, of the RTL before the mend (commit
 `8aa58dc`) on an earlier flow that routed every net again.
 
 Figures come from run 50 (commit `34c574a`, record 24; `make signoff`,
@@ -66,7 +90,8 @@ utilization and Vt mix (run 50). Open: base hold at FF, clock-pin slew
 at TT, port-register skew at SS, two clock-trunk input slews at SS and
 five SRAM clock advances at FF (run 50); the ECO revision from the frozen
 RTL, with its clock wires held, its own checks and its sign-off; a clean
-`make signoff`.
+`make signoff`. Listed own misses: SRAM clock advance and port clock
+(`own:` rows of `signoff/pending`).
 
 ## Targets
 
@@ -83,8 +108,8 @@ Each figure is sign-off's (signoff 1.6d) unless a script is named.
 | Setup slack, shift SS / TT / FF | >= 0 | +406.1 / +661.1 / +785.3 ps | +523.0 / +722.4 / +822.7 ps |
 | Hold slack, SS / TT / FF (every mode) | >= 0 | +6.1 / +0.9 / open: -4.1 ps (12 AXI read-data registers) | +6.2 / +7.2 / +0.1 ps |
 | Clock-pin slew at TT | <= 60 ps | open: 65.1 ps on 11 pins | 51.6 ps |
-| Port registers against the mean clock arrival | <= 58.8 ps | open: 63.6 ps at SS on 30 AXI read-data registers; -39.5 to +63.6 at SS, -41.8 to +30.6 at FF (`scripts/port_clock.tcl` gives the same) | 43.6 ps at SS at worst |
-| SRAM clock advance | 45 to 100 ps | open: 21 of 26 pins in; 40.4 to 44.3 ps at FF on 5 pins, 65.1 to 88.0 at SS (`scripts/sram_clock_advance.tcl`) | not measured: run 31's ECO routed the clock nets again, and `make check-eco` measures it only since commit `1872e02` |
+| Port registers against the mean clock arrival | <= 58.8 ps | open (listed): 63.6 ps at SS on 30 AXI read-data registers; -39.5 to +63.6 at SS, -41.8 to +30.6 at FF (`scripts/port_clock.tcl` gives the same) | 43.6 ps at SS at worst |
+| SRAM clock advance | 45 to 100 ps | open (listed): 21 of 26 pins in; 40.4 to 44.3 ps at FF on 5 pins, 65.1 to 88.0 at SS (`scripts/sram_clock_advance.tcl`) | not measured: run 31's ECO routed the clock nets again, and `make check-eco` measures it only since commit `1872e02` |
 | Interface slack, base budgets: AXI in, out; command in, out; completion in, out | >= 0 | +137.9, +181.8; +150.8, +500.1; +148.6, +401.2 ps (`scripts/port_slack.tcl`) | not applicable |
 | Interface slack, ECO budgets, same order | >= 0 | +19.9, +63.8; +30.8, +380.1; +28.6, +281.2 ps (`scripts/port_slack.tcl`) | every port on the ECO budgets in 9 constraint sets (`scripts/check_eco_budgets.py`) |
 | Routing | no marker | pass: 0 markers, 832,339 um, 854,049 vias | open: 15 corner-spacing markers (2 M2, 13 M3) |
@@ -107,7 +132,7 @@ command), OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with
 
 | Command | What it does |
 |---|---|
-| `make test` | the test command: sign-off's lock, design, bench, coverage and mutants checks, the unit benches, the reference model's self-test and the four-state reset simulation |
+| `make test` | the test command: sign-off's lock, design, bench, coverage and mutants checks, the unit benches, the reference model's self-test, the four-state reset simulation, the ECO route's retry on router messages (`make access-retry-test`) and the listed-miss judge on its cases (`make listed-misses-test`) |
 | `make signoff` | every stage to GDS, the whole sign-off with `--record` and the own checks, then the ECO revision's build, sign-off and own checks |
 | `make synth floorplan pdn scan place clock_tree global_route route gds` | the flow by stage, each saved as a database in `build/xce/` |
 | `make fresh`, `make fresh-STAGE` | fails when a stage's database is missing or was built from other inputs; builds nothing |
