@@ -256,8 +256,11 @@ if {[llength $failed]} {
 # Report
 # ------------------------------------------------------------------------------
 
+# A line at a time: one write of the whole table through the tool's
+# standard output came out with fragments repeated at two places (run 51's
+# tree database), while the report file below was whole.
 puts "port registers against the mean clock arrival (ps), [expr {$routed ? "extracted" : "estimated"}] parasitics"
-puts [join $lines \n]
+foreach line $lines { puts $line }
 
 # The fault run keeps its own report, so that it never replaces the real one.
 file mkdir $::env(BUILD_DIR)/reports
