@@ -129,7 +129,58 @@ database.
 4 Run 51
 ========
 
-RUN51_PLACEHOLDER
+Run 51 is ``make route NUM_CORES=12`` in this sitting's checkout of
+commit ``7182837``, with an empty build folder, on a machine slower than
+run 50's. The commits since change no base stage, and ``make fresh-STAGE``
+passes for every stage up to global route at this record's commit.
+
+======================  =========  ==========================================
+Stage                   Minutes    End of stage
+======================  =========  ==========================================
+Synthesis               3.0        run 50: 1.2
+Floorplan, grid, scan   3.0        run 50: 1.2
+Global placement        10.6       run 50: 3.2
+Detailed placement      1.1        run 50: 0.4
+Clock tree              29.3       run 50: 13.5 (a clean-clone ``.ci/run``
+                                   ran beside it)
+Global route            55.5       setup -31.14 ps (TNS -98.03 ps), hold
+                                   +1.48 ps, as runs 47, 48 and 50
+Detailed route          13         stopped at 30% of its first pass (7,161
+                                   violations; run 50: 35.1 minutes for the
+                                   whole pass)
+======================  =========  ==========================================
+
+The route was stopped by hand: at run 50's 210 minutes and this
+machine's pace it could not have ended, with the threshold swaps,
+sign-off and the ECO after it, within the sitting.
+
+Its databases served three tests instead:
+
+* The own checks on the tree database, as a test of their output and of
+  the judge (placement estimate, before global route's clock corrections,
+  so not the base's figures): the SRAM check failed 21 of 26 pins, read
+  whole by the judge, which failed the check for the 17 pins under no
+  row. The port-clock check failed 410 of 2,646 registers, and the judge
+  read 33 of them: the table, written as one string through the tool's
+  standard output, came out with fragments repeated at two places, while
+  its report file was whole. The check now prints its table a line at a
+  time; run again, the log's table equals the report and all 410 items
+  are read (35 outside the AXI read unit, so the judge fails it).
+* The ECO step on the global-route database, with the base's SPEF left
+  unread (a global-route database has no extraction): pins, port-cell
+  placement and repair ran (10 resized, 362 moved, 19 added on these
+  estimates), then ``pin_access`` on the whole block (462 unique
+  instances, 15,233 access points) and the written database, in 5.9
+  minutes at 2.9 GB. Its setup repair stopped with ``ODB-0373 Attempt to
+  connect iterm to dont_touch net`` on these estimates, 99 ps short on
+  ``u_cmd_queue.cmd_ready``; the run passed over that error to reach the
+  steps after it. With the base's extraction, make signoff of ``7182837``
+  passed the repair and reached the route.
+* The route step on that database: the router found no access points of
+  its own, started its first pass and stood at 7,293 violations at 30%
+  (run 51's own route, with its own access search: 7,161), at 27 GB after
+  13 minutes, when it was stopped. With no wires in a global-route
+  database this is a full route, not the ECO's, and no clock net was held.
 
 5 Open
 ======

@@ -50,3 +50,4 @@ run,netlist,stage,wns_ps,tns_ps,hold_ps,overflow_tiles,drc,area_um2,cells,record
 48,frozen RTL 954656c (tracker 16),"0cb0351's flow from synthesis, every figure to global route as run 47; detailed route stopped early in pass 1 (pass 0: 97.7 minutes, 17.5 processor-hours)",-31.1,-98.0,1.5,0,"router: 27,600 after pass 0; no final database",28661,79967,22_walk_grant_and_held_clock_eco.rst
 49,frozen RTL 954656c (tracker 16),"83a97d4's flow from run 48's global-route database, alone on the machine; detailed route stopped in pass 2 (pass 0: 97.9 minutes, 17.1 processor-hours, same markers as run 48; pass 1: 131.9 minutes)",-31.1,-98.0,1.5,0,"router: 27,600 / 2,991 after passes 0 and 1; no final database",28661,79967,23_route_time_on_this_machine.rst
 50,frozen RTL 954656c (tracker 16),"34c574a's flow from synthesis on another machine: detailed route to no violation in 23 passes (210 minutes; first pass 35.1 against run 49's 97.9 on the same global-route database), threshold swaps, make signoff: SIGNOFF FAIL (clocks, electrical; hold at FF open)",20.7,,-4.1,0,"router 0; sign-off routing pass, DRC pass (126 of 630 windows)",28427,79967,24_frozen_rtl_routed.rst
+51,frozen RTL 954656c (tracker 16),"7182837's flow from synthesis on a slower machine, every figure to global route as run 50; detailed route stopped at 30% of pass 0; its tree and global-route databases used to test the own checks' listed-miss judge and the ECO's access-point step and route session",-31.1,-98.0,1.5,0,"router: 7,161 at 30% of pass 0; no final database",28661,,25_eco_access_points_and_listed_misses.rst

@@ -58,14 +58,22 @@ be judged. Since then (record 25):
   nets, and its route runs in a session of its own that reads them
   (`detailed_route -no_pin_access`, `eco/xce_eco_route.tcl`): with the
   clock nets held as fixed wiring, the router's own access search counts
-  their shapes as obstructions and loses access points that base wires
-  end on (2,270 against 2,332 on the flow's example design).
+  their shapes as obstructions and finds fewer access points (2,270
+  against 2,332 on the flow's example design); a base wire that ends on
+  a lost point, on a pin with no other point in the router's window, is
+  the stop's likely cause, inferred from the router's source and not yet
+  seen on the project's base.
 - A route that still stops on DRT-1231 clears that pin's net and routes
   again (`eco/access_retry.tcl`). The old retry never ran: the error
   that the command raises holds only its code.
-- Tested on the flow's example design and by `make access-retry-test`
-  and `make listed-misses-test`; none of it has run on the project's
-  base, so the ECO revision is still not built on the current flow.
+- Tested on the flow's example design, by `make access-retry-test` and
+  `make listed-misses-test`, and on run 51's databases: the ECO step with
+  its access search on the whole block (5.9 minutes, 2.9 GB) and the
+  route session's first 13 minutes on the global-route database (no
+  access search of its own; 7,293 violations at 30% of the first pass
+  against 7,161 with its own). No routed base existed in that sitting,
+  so the ECO revision is still not built on the current flow, and
+  neither the new route session nor the retry has met a routed base.
 
 The I/O ECO keeps the base's clock tree with its wires: the router runs
 in its incremental mode on the nets that the ECO changed, with every
@@ -78,7 +86,8 @@ below is therefore run 31's ECO build, of the RTL before the mend (commit
 `8aa58dc`) on an earlier flow that routed every net again.
 
 Figures come from run 50 (commit `34c574a`, record 24; `make signoff`,
-signoff 1.6d) for `xce` and the bench, and from run 31 (commit `5a38792`'s flow, record
+signoff 1.6d) for `xce` and the bench, from run 51 (commit `7182837`'s
+flow, record 25) for the tests of the ECO's new steps, and from run 31 (commit `5a38792`'s flow, record
 18) for `xce_eco`, each marked.
 Paths and power that touch the SRAMs rest on their typical-only views
 and are estimates.
@@ -149,7 +158,10 @@ detailed route 210 (39.8 GB peak), threshold swaps 8; `make route` 273
 minutes in all. Its sign-off run (`-j 10`, beside the own checks) took
 50 minutes, the routing check the last 8 of them. On the machine of runs 48 and 49 the same global-route
 database's first detailed pass took 98 minutes against 35 here (record
-23), so route times depend on the machine. Stages that need over 30 GB (detailed route, the ECO's
+23), so route times depend on the machine. Run 51 (record 25) took 3.0,
+10.6, 29.3 and 55.5 minutes for synthesis, global placement, clock tree
+and global route on a slower machine, with the same figures as run 50.
+Stages that need over 30 GB (detailed route, the ECO's
 route) must not run side by side on 48 GB.
 
 ## Layout
