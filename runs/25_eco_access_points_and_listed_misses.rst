@@ -194,3 +194,23 @@ Its databases served three tests instead:
   clock-pin slew at TT, port skew at SS, two clock-trunk input slews at
   SS, and the two own checks above. None is repaired on the routed
   database.
+* What the tree stage's reports say of the two own misses (run 51's
+  reports, whose stages give run 50's figures; nothing was changed for
+  them):
+
+  - SRAM clock advance. The tree stage aims at 48 ps at FF on the
+    placement estimate (``SRAM_ADVANCE_MIN_FAST``). Its report puts the
+    five pins that miss after routing at 48.6 to 51.5 ps (line-buffer
+    slices 2 and 3 on ``clkbuf_3_2_0_clk``, destination ways 0 and 1 on
+    ``delaybuf_30_clk``), the lowest of the 26 but for slice 4 (50.0 ps,
+    which stays inside), and the extraction puts them at 40.4 to 44.3
+    ps: routing takes up to 7 ps or more from these pins, which the aim
+    does not cover. Their advance at SS on the same estimate is 77.8 to
+    85.8 ps, under the window's 100 ps.
+  - Port clock. Routed, the 30 AXI read-data registers lie up to 63.6 ps
+    after the mean at SS, while at FF every port register stays within
+    +30.6 ps. The global-route stage feeds a late leaf from a copy of its
+    trunk buffer only when it is over 30 ps late at FF
+    (``PORT_LEAF_LATE``, ``flow/port_leaves.tcl``), and its report finds
+    no such leaf, so no leaf is judged at the corner where the miss is.
+
