@@ -213,4 +213,24 @@ Its databases served three tests instead:
     trunk buffer only when it is over 30 ps late at FF
     (``PORT_LEAF_LATE``, ``flow/port_leaves.tcl``), and its report finds
     no such leaf, so no leaf is judged at the corner where the miss is.
+* Two trials on run 51's databases, in a scratch checkout, not kept:
+
+  - ``SRAM_ADVANCE_MIN_FAST`` 56 instead of 48 (tree stage from run 51's
+    placement, stopped once its SRAM report was written, 22 minutes in):
+    the tap search no longer settled (8 to 10
+    macros moved in each of its last passes, against 2 in run 50's) and
+    ended with five macros outside the window on its own estimate, among
+    them the destination translator's ways 2 and 3 at 22.3 and 22.1 ps
+    at SS and 44.0 and 43.9 at FF, and line-buffer slice 6 at 105.9 ps
+    at SS. On this tree's taps a higher aim at FF does not fit under the
+    SS bound; the miss needs a finer step than a choice of tap.
+  - Late port leaves judged at SS as well as at FF (more than 35 ps late
+    at SS, the global-route stage's clock step from run 51's tree
+    database): the step found five such leaves, the worst
+    ``clkbuf_leaf_36_clk_regs`` at +58.1 ps at SS and +20.0 at FF (the
+    other four under one gated AXI write-data clock, +39.9 to +42.0 ps),
+    and fed none of them, since each is the only load of its trunk
+    buffer or all of that trunk's loads are late, where a copy of the
+    trunk buffer gains nothing. The run was stopped after that step, as
+    the rest of the stage would have repeated run 51's.
 
