@@ -2,9 +2,10 @@
  Run 51: the ECO's stop on a pin without access, and listed own misses
 =======================================================================
 
-``make signoff`` of commit ``7182837`` from a clean checkout, on two
-machines, exited with 2. The base signed off as in run 50 (SIGNOFF OPEN
-with its misses in ``signoff/pending``), but the target failed on:
+``make signoff`` of commit ``7182837`` from a clean checkout was reported
+to exit with 2 on two machines; this sitting did not run it again. By
+that report's output the base's sign-off was not among the failures, and
+the target failed on:
 
 * ``sram_clock``: 5 of 26 SRAM clock pins outside their window;
 * ``port_clock``: 30 of 2,646 port registers further than 58.8 ps (clk)

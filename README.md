@@ -44,8 +44,8 @@ with its figure: the SRAM clock advance, 5 of 26 pins under 45 ps at FF
 (40.4 to 44.3 ps), and the port-clock check (the same 30 registers). No
 ECO on the routed base mends these yet.
 
-`make signoff` of commit `7182837` from a clean checkout failed on two
-machines: on those two own checks, and on the ECO, whose route stopped on
+`make signoff` of commit `7182837` from a clean checkout was reported to
+fail on two machines (not rerun here): on those two own checks, and on the ECO, whose route stopped on
 DRT-1231 at a scan-enable pin, so that nothing of the ECO revision could
 be judged. Since then (record 25):
 
