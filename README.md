@@ -80,8 +80,9 @@ in its incremental mode on the nets that the ECO changed, with every
 clock net held as fixed wiring (`eco/clock_hold.tcl`), and the change
 check compares every clock wire with the base's. `make check-eco` also
 runs the SRAM clock-advance and port-clock checks on the ECO's own
-database. This ECO has not yet run on the project's base: it was tried on
-the flow's example design only (records 22 and 25). The `xce_eco` column
+database. This ECO has not yet run on the project's routed base: it was
+tried on the flow's example design (records 22 and 25) and, up to its
+route's first 13 minutes, on run 51's global-route database (record 25). The `xce_eco` column
 below is therefore run 31's ECO build, of the RTL before the mend (commit
 `8aa58dc`) on an earlier flow that routed every net again.
 
