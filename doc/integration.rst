@@ -62,12 +62,14 @@ base's routed database with the command and completion pins moved to the
 south edge, where the queue manager sits, and only their port buffers placed
 and buffered again. Only the nets of the moved pins and of the changed cells
 are routed again, among the base's wires; while the router runs, every clock
-net is held as fixed wiring and gets its own wires back after, so the clock
-tree keeps its cells, places and wires. SRAMs, registers, outline and all
-other pins are those of the base. ``make check-eco`` compares each of these
-with the base and measures the SRAM clock advance and the port registers'
-clock arrivals on the ECO's own database. The README says which revisions
-have been built from the current RTL and flow, and what each measured. The
+net is held as fixed wiring and gets its own wires back after, so that the
+clock tree is to keep its cells, places and wires. SRAMs, registers, outline
+and all other pins are to be those of the base. ``make check-eco`` compares
+each of these with the base, the clock wires among them, and measures the
+SRAM clock advance and the port registers' clock arrivals on the ECO's own
+database. The README says which revisions have been built from the current
+RTL and flow, which of these checks each has passed, and what each
+measured. The
 revisions are closed against the external delays below, counted from the
 mean clock arrival at the port registers.
 

@@ -374,7 +374,7 @@ report_links "Link ports repaired (global routing estimate)"
 # design 2,270 access points against 2,332 with the 6 clock nets free), so
 # a pin whose base wire ends on an access point that the held clock shapes
 # remove can be left with none inside the router's window, and the router
-# stops on it (DRT-1231, make signoff of commit 7182837).
+# stops on it (DRT-1231).
 foreach point [$block getAccessPoints] {
   odb::dbAccessPoint_destroy $point
 }

@@ -56,8 +56,7 @@ utl::info FLW 117 "[dict size $held] clock nets held with their wires"
 # violations, whose database is kept beside it for diagnosis only.
 #
 # A pass can still stop on a pin of a net that keeps its wires when every
-# access point of that pin lies outside the worker's window (DRT-1231: run
-# 46, and make signoff of commit 7182837 at u_cmd_queue.advance_src_va[11]/SE).
+# access point of that pin lies outside the worker's window (DRT-1231).
 # That net then loses its wires too, so that the router draws it afresh,
 # and the route starts again (eco/access_retry.tcl), up to
 # ECO_ACCESS_ATTEMPTS runs; the same pin twice or any other error fails the

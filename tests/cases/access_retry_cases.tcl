@@ -1,6 +1,6 @@
 # Router outputs and the pin that access_retry::pin_of must read from each
-# (scripts/access_retry_test.tcl). The first is the line on which the ECO
-# stopped in make signoff of commit 7182837, as the router printed it.
+# (scripts/access_retry_test.tcl). The first is a DRT-1231 line as the
+# router prints it for a register whose name holds escaped brackets.
 set pin_cases {
   {{[ERROR DRT-1231] Pin u_cmd_queue.advance_src_va\[11\]$_DFF_P_/SE does not have access point}
    {{u_cmd_queue.advance_src_va\[11\]$_DFF_P_} SE}}
