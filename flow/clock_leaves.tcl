@@ -90,6 +90,33 @@ proc clock_leaves::split {net buffer serial} {
   return 1
 }
 
+# A split taken back: the copy's loads return to the buffer's net, and the
+# copy and its net are removed.
+proc clock_leaves::unsplit {copy buffer} {
+  set output [[$copy findITerm Y] getNet]
+  set net [[$buffer findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} continue
+    $iterm disconnect
+    $iterm connect $net
+  }
+  odb::dbInst_destroy $copy
+  odb::dbNet_destroy $output
+}
+
+# Worst slew at the slow corner's estimate over the input pins on a net, in ps
+proc clock_leaves::net_slew {net} {
+  set worst 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} continue
+    set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} { utl::error FLW 74 "no timing pin $name on [$net getName]" }
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+
 proc clock_leaves::split_leaves {target passes report_file} {
   set report [open $report_file w]
   puts $report "# clock leaves over $target ps at the slow corner's estimate, split by location"
@@ -175,15 +202,27 @@ proc clock_leaves::trunk_registers {cell_name report_file} {
 # driven by a buffer whose loads include a buffer or a gate) reaches farther
 # than reach um from its buffer, its loads are halved as a leaf's are, and
 # the far half moves to a copy of the buffer at its centre.
-proc clock_leaves::split_trunks {reach passes report_file} {
+#
+# The copy's input joins the net that feeds the buffer, which gains a load
+# and a wire as long as the copy's distance from that net's driver. A trunk
+# whose buffer is fed by a port is not split: the port's driver (the
+# constraints' driving cell) is sized for nothing, and two copies on the
+# clock port's net read 382 and 368 ps of input slew at SS in sign-off,
+# against the library's 320. After each pass every net that fed a split is
+# timed on the placement estimate, and the pass's splits on a net whose
+# worst input slew at SS exceeds slew_limit ps are taken back.
+proc clock_leaves::split_trunks {reach passes slew_limit report_file} {
   set block [ord::get_db_block]
   set report [open $report_file w]
-  puts $report "# clock trunks reaching over $reach um from their buffer, split by location"
+  puts $report "# clock trunks reaching over $reach um from their buffer, split by location;"
+  puts $report "# splits taken back where the net that feeds them reads over $slew_limit ps at SS"
   puts $report [format "%-5s %-64s %10s %7s" pass "trunk net" "reach (um)" loads]
   set serial 0
+  set kept 0
   for {set pass 0} {$pass < $passes} {incr pass} {
     set split 0
     set worst 0
+    set copies {}
     foreach net [$block getNets] {
       if {[$net getSigType] ne "CLOCK"} continue
       set driver [$net getFirstOutput]
@@ -206,16 +245,39 @@ proc clock_leaves::split_trunks {reach passes report_file} {
       if {!$trunk || $loads < 2} continue
       set worst [expr {max($worst, $far)}]
       if {$far <= $reach} continue
+      set feed [[$buffer findITerm A] getNet]
+      if {[$feed getFirstOutput] eq "NULL"} {
+        puts $report [format "%-5d %-64s %10.1f %7d  not split: its buffer is fed by a port" $pass [$net getName] $far $loads]
+        continue
+      }
       if {[split $net $buffer trunk_$serial]} {
         puts $report [format "%-5d %-64s %10.1f %7d" $pass [$net getName] $far $loads]
+        dict lappend copies [$feed getName] [list clock_leaf_split_trunk_$serial [$buffer getName]]
         incr split
         incr serial
       }
     }
-    utl::info FLW 73 "clock trunk pass $pass: worst reach [format %.1f $worst] um, $split split"
-    puts $report "pass $pass: worst reach [format %.1f $worst] um, $split split"
-    if {!$split} break
+
+    # the nets that feed this pass's copies, timed with the copies
+    set undone 0
+    if {$split} {
+      estimate_parasitics -placement
+      dict for {feed_name entries} $copies {
+        set slew [net_slew [$block findNet $feed_name]]
+        if {$slew <= $slew_limit} continue
+        foreach entry $entries {
+          lassign $entry copy_name buffer_name
+          unsplit [$block findInst $copy_name] [$block findInst $buffer_name]
+          puts $report [format "%-5d %-64s taken back: %.1f ps at SS on %s" $pass $copy_name $slew $feed_name]
+          incr undone
+        }
+      }
+    }
+    incr kept [expr {$split - $undone}]
+    utl::info FLW 73 "clock trunk pass $pass: worst reach [format %.1f $worst] um, $split split, $undone taken back"
+    puts $report "pass $pass: worst reach [format %.1f $worst] um, $split split, $undone taken back"
+    if {$split == $undone} break
   }
   close $report
-  return $serial
+  return $kept
 }

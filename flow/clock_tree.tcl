@@ -62,7 +62,8 @@ clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFF
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -repair_clock_nets -dont_use_dummy_load {*}$cts_options
 
 set_propagated_clock [all_clocks]
-clock_leaves::split_trunks $::env(CLOCK_TRUNK_REACH) $::env(CLOCK_TRUNK_PASSES) [stage_report clock_trunks.rpt]
+clock_leaves::split_trunks $::env(CLOCK_TRUNK_REACH) $::env(CLOCK_TRUNK_PASSES) $::env(CLOCK_TRUNK_SLEW) \
+  [stage_report clock_trunks.rpt]
 pad_clock_cells
 detailed_placement
 clock_leaves::split_leaves $::env(CLOCK_LEAF_SLEW) $::env(CLOCK_LEAF_PASSES) [stage_report clock_leaves.rpt]

@@ -135,9 +135,14 @@ export CTS_CLUSTER_SIZE  = 30
 export CTS_CLUSTER_DIAMETER = 50
 
 # Trunks whose loads lie more than this many um from their buffer are split
-# by location, up to this many times over (flow/clock_leaves.tcl).
+# by location, up to this many times over (flow/clock_leaves.tcl); a split
+# is taken back where the net that feeds it then reads over CLOCK_TRUNK_SLEW
+# ps of input slew at SS on the placement estimate. Other clock nets read
+# up to 110 ps there, and the clock ports' nets with two copies on them 470
+# to 490 ps where sign-off read 368 to 382 (limit 320).
 export CLOCK_TRUNK_REACH = 60
 export CLOCK_TRUNK_PASSES = 3
+export CLOCK_TRUNK_SLEW  = 150
 
 # Leaves whose worst clock pin reads over this slew (ps, slow corner, placement
 # estimate) are split in two by location (flow/clock_leaves.tcl); the tree
