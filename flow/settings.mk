@@ -168,12 +168,19 @@ export PAD_CLOCK_SITES   = 2
 # against 2,834 before, and 16 left 967.
 export SCAN_REORDER_WINDOW = 32
 
-# SRAM clock advance over the register leaves, aimed inside its window of
-# 45 ps at FF to 100 ps at SS
+# SRAM clock advance over the register leaves, whose window is 45 ps at FF
+# to 100 ps at SS. The tree stage aims at SRAM_ADVANCE_SLOW ps at SS, within
+# SRAM_ADVANCE_TOLERANCE, and at least SRAM_ADVANCE_MIN_FAST at FF, on the
+# placement estimate. Extraction of the routed block reads less advance
+# than that estimate at both corners: on run 50, 65.1 to 88.0 ps at SS
+# against 74.2 to 95.3 on the estimate, and 40.4 to 44.3 ps at FF on the
+# four macros that the estimate put at 48.6 to 51.5. A macro leads by 0.55
+# to 0.85 times as much at FF as at SS on that estimate, so the aim at SS
+# sets both.
 export SRAM_CLOCK_BUFFER = BUFx4_ASAP7_75t_$(word 1,$(VT_TAGS))
-export SRAM_ADVANCE_SLOW = 88
+export SRAM_ADVANCE_SLOW = 96
 export SRAM_ADVANCE_TOLERANCE = 8
-export SRAM_ADVANCE_MIN_FAST  = 48
+export SRAM_ADVANCE_MIN_FAST  = 52
 export SRAM_TAP_REACH    = 120
 export SRAM_TAP_PASSES   = 8
 
