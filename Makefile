@@ -141,10 +141,11 @@ clock_tree: $(BUILD_DIR)/clock_tree.odb
 # Routing
 # ------------------------------------------------------------------------------
 
-GLOBAL_ROUTE_SETTINGS := $(ROUTING_ADJUSTMENT) $(SETUP_MARGIN) $(HOLD_MARGIN) $(SCAN_HOLD_MARGIN) $(PAD_CLOCK_SITES) $(CTS_BUFFERS) $(PORT_LEAF_LATE)
+GLOBAL_ROUTE_SETTINGS := $(ROUTING_ADJUSTMENT) $(SETUP_MARGIN) $(HOLD_MARGIN) $(SCAN_HOLD_MARGIN) $(PAD_CLOCK_SITES) $(CTS_BUFFERS) $(PORT_LEAF_LATE) \
+                         $(PORT_LEAF_LATE_SLOW) $(PORT_LEAF_EARLY) $(CLOCK_CORRECTION_PASSES)
 ROUTE_SETTINGS := $(GLOBAL_ROUTE_SETTINGS) $(ROUTE_TIMEOUT) $(FILL_CELLS)
 
-$(eval $(call content_key,global_route,$(BUILD_DIR)/clock_tree.odb flow/global_route.tcl flow/clock_leaves.tcl flow/port_leaves.tcl flow/stage_timing.tcl flow/common.tcl $(SDC_FILES),$(PLACE_SETTINGS) $(GLOBAL_ROUTE_SETTINGS)))
+$(eval $(call content_key,global_route,$(BUILD_DIR)/clock_tree.odb flow/global_route.tcl flow/clock_leaves.tcl flow/port_leaves.tcl flow/port_late.tcl flow/sram_advance.tcl flow/stage_timing.tcl flow/common.tcl $(SDC_FILES),$(PLACE_SETTINGS) $(GLOBAL_ROUTE_SETTINGS)))
 # Two sessions: the clock corrections on a first global route
 # (GRT_STEP=clock), then the stage itself on their database.
 $(BUILD_DIR)/global_route.odb: $(BUILD_DIR)/global_route.key

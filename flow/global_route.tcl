@@ -30,24 +30,55 @@ global_route -congestion_iterations 50 -congestion_report_file [stage_report con
 # The tree stage sees its trunks through the placement estimate, which on
 # run 39 put the far leaves of the long register-tree trunks up to 57 ps
 # earlier than global routing and extraction did. In a session of its own
-# (GRT_STEP=clock), the tree database is routed globally, registers on
-# trunks get leaf buffers of their own, and the leaves of late port
-# registers are fed from copies of their trunk buffers (flow/clock_leaves.tcl,
-# flow/port_leaves.tcl). The cells are legalized and the database written;
-# the stage's own session then routes it again from the start, since the
-# repairs refuse to run on an estimate that the netlist edits left behind.
+# (GRT_STEP=clock), the tree database is routed globally and the clock is
+# corrected on that estimate, in passes: registers on trunks get leaf
+# buffers of their own (first pass), the leaves of late port registers are
+# fed from copies of their trunk buffers or lose a trunk buffer
+# (flow/port_late.tcl). Each pass's edits are legalized and routed again
+# incrementally, so that the next pass measures them; the SRAM clock
+# advance is reported at the end (flow/sram_advance.tcl). The database is
+# written, and the stage's own session routes it again from the start,
+# since the repairs refuse to run on an estimate that the netlist edits
+# left behind.
 if {[info exists ::env(GRT_STEP)] && $::env(GRT_STEP) eq "clock"} {
   source flow/clock_leaves.tcl
   source flow/port_leaves.tcl
+  source flow/port_late.tcl
+  source flow/sram_advance.tcl
   set_propagated_clock [all_clocks]
   estimate_parasitics -global_routing
-  set corrected [clock_leaves::trunk_registers [lindex $::env(CTS_BUFFERS) 0] [stage_report trunk_registers.rpt]]
-  incr corrected [port_leaves::late $::env(PORT_LEAF_LATE) [stage_report port_leaves_late.rpt]]
-  pad_clock_cells
-  detailed_placement
+  set late_report [stage_report port_leaves_late.rpt]
+  close [open $late_report w]
+  set corrected 0
+  for {set pass 0} {$pass < $::env(CLOCK_CORRECTION_PASSES)} {incr pass} {
+    set late [open $late_report a]
+    puts $late "pass $pass"
+    close $late
+    global_route -start_incremental
+    set edits 0
+    if {$pass == 0} {
+      incr edits [clock_leaves::trunk_registers [lindex $::env(CTS_BUFFERS) 0] [stage_report trunk_registers.rpt]]
+    }
+    incr edits [port_leaves::late $::env(PORT_LEAF_LATE_SLOW) $::env(PORT_LEAF_LATE) $::env(PORT_LEAF_EARLY) $late_report]
+    pad_clock_cells
+    detailed_placement
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    utl::info FLW 97 "clock correction pass $pass: $edits edits"
+    incr corrected $edits
+    if {!$edits} break
+  }
+  set sram_report [open [stage_report sram_advance.rpt] w]
+  puts $sram_report "# SRAM clock advance over the mean register arrival on the global-routing estimate, after the clock corrections"
+  sram_advance::table $sram_report
+  close $sram_report
+  set late [open $late_report a]
+  puts $late "after the corrections"
+  close $late
+  port_leaves::late $::env(PORT_LEAF_LATE_SLOW) $::env(PORT_LEAF_LATE) $::env(PORT_LEAF_EARLY) $late_report 0
   check_placement -verbose
   global_connect
-  utl::info FLW 97 "$corrected clock corrections"
+  utl::info FLW 98 "$corrected clock corrections"
   write_stage
   exit
 }

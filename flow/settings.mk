@@ -155,10 +155,17 @@ export CLOCK_LEAF_PASSES = 4
 # 58.8 ps, 5% of the period.
 export PORT_LEAF_EARLY   = 30
 
-# Leaves of port registers that arrive more than this many ps after the
-# mean at FF on the global-routing estimate are fed from a copy of their
-# trunk buffer (flow/port_leaves.tcl, at global route).
+# Leaves of port registers that arrive more than PORT_LEAF_LATE ps after the
+# mean at FF, or more than PORT_LEAF_LATE_SLOW ps at SS, on the
+# global-routing estimate are fed from a copy of their trunk buffer, or
+# lose their trunk buffer where all its loads are late (flow/port_late.tcl,
+# at global route), in up to CLOCK_CORRECTION_PASSES passes. The bound at SS
+# is 58.8 ps; on run 50's tree the AXI read-data registers of one leaf read
+# +58.1 ps at SS on this estimate and +63.6 once routed and extracted, and
+# the AXI write-data registers +42.0 here and within the bound routed.
 export PORT_LEAF_LATE    = 30
+export PORT_LEAF_LATE_SLOW = 45
+export CLOCK_CORRECTION_PASSES = 4
 
 # Free sites on each side of clock gates and clock buffers in legalization
 export PAD_CLOCK_SITES   = 2
