@@ -142,7 +142,8 @@ clock_tree: $(BUILD_DIR)/clock_tree.odb
 # ------------------------------------------------------------------------------
 
 GLOBAL_ROUTE_SETTINGS := $(ROUTING_ADJUSTMENT) $(SETUP_MARGIN) $(HOLD_MARGIN) $(SCAN_HOLD_MARGIN) $(PAD_CLOCK_SITES) $(CTS_BUFFERS) $(PORT_LEAF_LATE) \
-                         $(PORT_LEAF_LATE_SLOW) $(PORT_LEAF_EARLY) $(CLOCK_CORRECTION_PASSES)
+                         $(PORT_LEAF_LATE_SLOW) $(PORT_LEAF_EARLY) $(CLOCK_CORRECTION_PASSES) $(SRAM_ROUTE_MIN_FAST) \
+                         $(SRAM_ROUTE_MAX_SLOW) $(SRAM_ADVANCE_TOLERANCE) $(SRAM_RETAP_PASSES) $(SRAM_RETAP_PORT_STEP) $(SRAM_TAP_REACH)
 ROUTE_SETTINGS := $(GLOBAL_ROUTE_SETTINGS) $(ROUTE_TIMEOUT) $(FILL_CELLS)
 
 $(eval $(call content_key,global_route,$(BUILD_DIR)/clock_tree.odb flow/global_route.tcl flow/clock_leaves.tcl flow/port_leaves.tcl flow/port_late.tcl flow/sram_advance.tcl flow/stage_timing.tcl flow/common.tcl $(SDC_FILES),$(PLACE_SETTINGS) $(GLOBAL_ROUTE_SETTINGS)))

@@ -35,8 +35,9 @@ global_route -congestion_iterations 50 -congestion_report_file [stage_report con
 # buffers of their own (first pass), the leaves of late port registers are
 # fed from copies of their trunk buffers or lose a trunk buffer
 # (flow/port_late.tcl). Each pass's edits are legalized and routed again
-# incrementally, so that the next pass measures them; the SRAM clock
-# advance is reported at the end (flow/sram_advance.tcl). The database is
+# incrementally, so that the next pass measures them. Then macros outside
+# their clock-advance window move to other taps, in passes measured the
+# same way (flow/sram_advance.tcl). The database is
 # written, and the stage's own session routes it again from the start,
 # since the repairs refuse to run on an estimate that the netlist edits
 # left behind.
@@ -68,8 +69,49 @@ if {[info exists ::env(GRT_STEP)] && $::env(GRT_STEP) eq "clock"} {
     incr corrected $edits
     if {!$edits} break
   }
+  # SRAM taps, once the port corrections are done
+  set max_slow $::env(SRAM_ROUTE_MAX_SLOW)
+  set sram_args [list $max_slow $::env(SRAM_ROUTE_MIN_FAST) [expr {$max_slow - $::env(SRAM_ADVANCE_TOLERANCE)}]]
   set sram_report [open [stage_report sram_advance.rpt] w]
-  puts $sram_report "# SRAM clock advance over the mean register arrival on the global-routing estimate, after the clock corrections"
+  puts $sram_report "# SRAM clock advance over the mean register arrival on the global-routing estimate (ps, SS and FF);"
+  puts $sram_report "# macros outside $::env(SRAM_ROUTE_MIN_FAST) at FF to $max_slow at SS move to another tap"
+  set tried {}
+  set bounds [port_leaves::bounds [port_leaves::spans]]
+  for {set pass 0} {$pass < $::env(SRAM_RETAP_PASSES)} {incr pass} {
+    puts $sram_report "pass $pass"
+    global_route -start_incremental
+    set moves [sram_advance::retap {*}$sram_args $::env(SRAM_TAP_REACH) tried $sram_report]
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    flush $sram_report
+    utl::info FLW 99 "SRAM tap pass $pass at global route: [llength $moves] macros moved"
+    if {![llength $moves]} break
+    incr corrected [llength $moves]
+    set after [port_leaves::bounds [port_leaves::spans]]
+    set worse 0
+    foreach before $bounds now $after sign {1 1 -1 -1} {
+      if {$sign * ($now - $before) > $::env(SRAM_RETAP_PORT_STEP)} { set worse 1 }
+    }
+    if {$worse} {
+      puts $sram_report [format "  taken back: the port registers' bounds moved from %s to %s ps (SS and FF latest, SS and FF earliest)" \
+        [join [lmap value $bounds { format %+.1f $value }] " "] [join [lmap value $after { format %+.1f $value }] " "]]
+      foreach move $moves {
+        lassign $move name
+        set tap [[lindex [dict get [sram_advance::buffers] $name] 0] getName]
+        dict set tried $name $tap {1e9 -1e9}
+      }
+      global_route -start_incremental
+      sram_advance::put_back $moves
+      global_route -end_incremental
+      estimate_parasitics -global_routing
+    }
+  }
+  puts $sram_report "best measured taps"
+  global_route -start_incremental
+  incr corrected [sram_advance::settle {*}$sram_args $tried $sram_report]
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  puts $sram_report "after the clock corrections"
   sram_advance::table $sram_report
   close $sram_report
   set late [open $late_report a]

@@ -4,24 +4,9 @@
 
 # Uses port_leaves::port_registers (flow/port_leaves.tcl).
 
-# Leaves of port registers that arrive late on the global-routing estimate,
-# more than late_slow ps after the mean at SS or more than late_fast ps at
-# FF, are brought earlier. The port budgets and sign-off's bound on the
-# port registers (5% of the period from the mean) count at SS; hold on the
-# AXI read inputs is judged at FF. The late leaves of one trunk move
-# together to one copy of its trunk buffer, fed from that buffer's input and
-# placed halfway between it and their centre. Where every load of the trunk
-# buffer is late, a copy gains nothing, and the trunk buffer is taken out
-# instead: its loads join the net that feeds it, one buffer stage earlier,
-# as long as the stage's delay at either corner brings no port register on
-# them more than early ps ahead of the mean, and the feeding net is driven
-# by a buffer (not a port, nor a clock gate, whose branches are balanced). Returns the number of corrections; with
-# apply 0 the leaves are only reported.
-proc port_leaves::late {late_slow late_fast early report_file {apply 1}} {
-  set block  [ord::get_db_block]
-  set report [open $report_file a]
-  puts $report "# leaves of port registers more than $late_slow ps after the mean at SS or $late_fast ps at FF"
-  puts $report [format "%-48s %-32s %9s %9s %9s %9s" "leaf buffer" "trunk buffer" "SS ps" "FF ps" "SS min" "FF min"]
+# The latest and earliest port register of each leaf buffer, by leaf
+# buffer name: SS and FF latest, SS and FF earliest, in ps from the mean
+proc port_leaves::spans {} {
   set arrivals {}
   set sinks {}
   set pins {}
@@ -35,8 +20,6 @@ proc port_leaves::late {late_slow late_fast early report_file {apply 1}} {
     dict for {name entry} $arrivals { set sum [expr {$sum + [dict get $entry $corner]}] }
     set mean($corner) [expr {$sum / [dict size $arrivals]}]
   }
-
-  # the latest and earliest port register of each leaf buffer, by corner
   set span {}
   foreach name [port_leaves::port_registers $sinks] {
     set net [[sta::sta_to_db_pin [dict get $pins $name]] getNet]
@@ -53,6 +36,11 @@ proc port_leaves::late {late_slow late_fast early report_file {apply 1}} {
                                [expr {min($min_slow, $slow)}] [expr {min($min_fast, $fast)}]]
     }
   }
+  return $span
+}
+
+# Over all port registers: SS and FF latest, SS and FF earliest
+proc port_leaves::bounds {span} {
   set bounds {-1e9 -1e9 1e9 1e9}
   dict for {name entry} $span {
     lassign $bounds late_s late_f early_s early_f
@@ -60,6 +48,30 @@ proc port_leaves::late {late_slow late_fast early report_file {apply 1}} {
     set bounds [list [expr {max($late_s, $max_slow)}] [expr {max($late_f, $max_fast)}] \
                      [expr {min($early_s, $min_slow)}] [expr {min($early_f, $min_fast)}]]
   }
+  return $bounds
+}
+
+# Leaves of port registers that arrive late on the global-routing estimate,
+# more than late_slow ps after the mean at SS or more than late_fast ps at
+# FF, are brought earlier. The port budgets and sign-off's bound on the
+# port registers (5% of the period from the mean) count at SS; hold on the
+# AXI read inputs is judged at FF. The late leaves of one trunk move
+# together to one copy of its trunk buffer, fed from that buffer's input and
+# placed halfway between it and their centre. Where every load of the trunk
+# buffer is late, a copy gains nothing, and the trunk buffer is taken out
+# instead: its loads join the net that feeds it, one buffer stage earlier,
+# as long as the stage's delay at either corner brings no port register on
+# them more than early ps ahead of the mean, and the feeding net is driven
+# by a buffer (not a port, nor a clock gate, whose branches are balanced).
+# Returns the number of corrections; with apply 0 the leaves are only
+# reported.
+proc port_leaves::late {late_slow late_fast early report_file {apply 1}} {
+  set block  [ord::get_db_block]
+  set report [open $report_file a]
+  puts $report "# leaves of port registers more than $late_slow ps after the mean at SS or $late_fast ps at FF"
+  puts $report [format "%-48s %-32s %9s %9s %9s %9s" "leaf buffer" "trunk buffer" "SS ps" "FF ps" "SS min" "FF min"]
+  set span [port_leaves::spans]
+  set bounds [port_leaves::bounds $span]
   puts $report [format "port registers from the mean: %+.1f to %+.1f ps at SS, %+.1f to %+.1f ps at FF" \
     [lindex $bounds 2] [lindex $bounds 0] [lindex $bounds 3] [lindex $bounds 1]]
   set leaves {}

@@ -190,6 +190,16 @@ export SRAM_ADVANCE_TOLERANCE = 8
 export SRAM_ADVANCE_MIN_FAST  = 52
 export SRAM_TAP_REACH    = 120
 export SRAM_TAP_PASSES   = 8
+# At global route, with the clock nets routed, macros outside
+# SRAM_ROUTE_MIN_FAST ps at FF to SRAM_ROUTE_MAX_SLOW ps at SS move to other
+# taps, in up to SRAM_RETAP_PASSES passes; a pass that moves any bound of the
+# port registers' arrivals by more than SRAM_RETAP_PORT_STEP ps is taken back
+# (flow/sram_advance.tcl). The window allows for the 7 to 12 ps that
+# extraction of run 50's routed block read below the estimates.
+export SRAM_ROUTE_MIN_FAST = 52
+export SRAM_ROUTE_MAX_SLOW = 108
+export SRAM_RETAP_PASSES   = 3
+export SRAM_RETAP_PORT_STEP = 3
 
 # Delay cells that hold repair may use
 export HOLD_CELLS        = HB*_ASAP7_75t_*
