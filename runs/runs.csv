@@ -51,3 +51,6 @@ run,netlist,stage,wns_ps,tns_ps,hold_ps,overflow_tiles,drc,area_um2,cells,record
 49,frozen RTL 954656c (tracker 16),"83a97d4's flow from run 48's global-route database, alone on the machine; detailed route stopped in pass 2 (pass 0: 97.9 minutes, 17.1 processor-hours, same markers as run 48; pass 1: 131.9 minutes)",-31.1,-98.0,1.5,0,"router: 27,600 / 2,991 after passes 0 and 1; no final database",28661,79967,23_route_time_on_this_machine.rst
 50,frozen RTL 954656c (tracker 16),"34c574a's flow from synthesis on another machine: detailed route to no violation in 23 passes (210 minutes; first pass 35.1 against run 49's 97.9 on the same global-route database), threshold swaps, make signoff: SIGNOFF FAIL (clocks, electrical; hold at FF open)",20.7,,-4.1,0,"router 0; sign-off routing pass, DRC pass (126 of 630 windows)",28427,79967,24_frozen_rtl_routed.rst
 51,frozen RTL 954656c (tracker 16),"7182837's flow from synthesis on a slower machine, every figure to global route as run 50; detailed route stopped at 30% of pass 0; its tree and global-route databases used to test the own checks' listed-miss judge and the ECO's access-point step and route session",-31.1,-98.0,1.5,0,"router: 7,161 at 30% of pass 0; no final database",28661,,25_eco_access_points_and_listed_misses.rst
+52,frozen RTL 954656c (tracker 16),"7bab32c's flow from run 51's global-route database; detailed route stopped at 90% of pass 0 (86 minutes, with 3 to 5 threads of other work beside it), as it could not end within the sitting",-31.1,-98.0,1.5,0,"router: 16,460 at 90% of pass 0; no final database",28661,,26_clock_mends_at_their_causes.rst
+53,frozen RTL 954656c (tracker 16),"0fa1190's flow (trunk split without port-fed trunks, late port leaves judged at SS, SRAM aim 96 ps at SS) from run 51's placement; tree and global route at 3 threads; detailed route at 12 threads stopped at 30% of pass 1 (pass 0: 93 minutes)",-11.05,-62.29,-6.33,0,"router: 27,975 after pass 0, 20,704 at 30% of pass 1; no final database",28717,,26_clock_mends_at_their_causes.rst
+54,frozen RTL 954656c (tracker 16),"d97f570's flow (run 53's plus the SRAM retapping at global route) from run 53's tree database, global route at 3 threads; not routed",-3.60,-4.55,-12.77,0,"not routed",28710,,26_clock_mends_at_their_causes.rst

@@ -21,8 +21,8 @@ are run 50's too (the same bytes as runs 47 and 48).
 
 ## Status
 
-The design is not signed off. The base is routed and signed off with
-misses; the ECO revision has not been built from the current RTL.
+The design is not signed off, and neither revision has passed sign-off
+from the current RTL and flow.
 
 The RTL is frozen at commit `954656c`: walker reads have a grant register
 of their own, so a walk step no longer waits behind data reads for a free
@@ -31,77 +31,82 @@ engine and with the tracker full; on the RTL before the mend it fails (25
 cycles at depth 16, 8 at depth 48), on the frozen RTL it gives 5 (record
 22), and `make depths` passes 6 of 6 on run 50's checkout.
 
-Run 50 laid the base out from the frozen RTL with commit `34c574a`'s
-flow (12 threads) and routed it to no violation in 210 minutes, 23 passes
-(record 24). `make signoff` then ran the whole sign-off with `--record`
-and the own checks on its final database. Sign-off misses, each in
-`signoff/pending` with its figure: hold at FF, -4.1 ps on 12 AXI
-read-data registers; clock-pin slew at TT, 65.1 ps on 11 pins; the port
-registers' clock skew at SS, 63.6 ps on 30 AXI read-data registers; and
-input slew at SS on two buffers of the split clock trunks. Own checks
-that miss, each failing item under an `own:` row of `signoff/pending`
-with its figure: the SRAM clock advance, 5 of 26 pins under 45 ps at FF
-(40.4 to 44.3 ps), and the port-clock check (the same 30 registers). No
-ECO on the routed base mends these yet.
+The last routed base is run 50 (record 24): the frozen RTL with commit
+`34c574a`'s flow, routed to no violation and signed off with misses, each
+in `signoff/pending` with its figure. Sign-off misses: hold at FF, -4.1
+ps on 12 AXI read-data registers; clock-pin slew at TT, 65.1 ps on 11
+pins; the port registers' clock skew at SS, 63.6 ps on 30 AXI read-data
+registers; input slew at SS, 382.2 and 367.9 ps on two buffers of the
+split clock trunks. Own checks that miss, each failing item under an
+`own:` row: the SRAM clock advance, 5 of 26 pins under 45 ps at FF (40.4
+to 44.3 ps), and the port-clock check (the same 30 registers). `make
+signoff` and `make check-eco` judge these two own checks against their
+rows (`scripts/listed_misses.py`): OPEN when every failing item is
+listed; an unlisted item, a row with nothing failing under it or an
+unread log fails the target.
 
-`make signoff` of commit `7182837` from a clean checkout was reported to
-fail on two machines (not rerun here): on those two own checks, and on the ECO, whose route stopped on
-DRT-1231 at a scan-enable pin, so that nothing of the ECO revision could
-be judged. Since then (record 25):
+The flow at HEAD changes the clock tree and the global-route stage's
+clock corrections at the causes of three of those misses (record 26):
 
-- `make signoff` and `make check-eco` judge the SRAM clock-advance and
-  port-clock checks against their `own:` rows (`scripts/listed_misses.py`):
-  OPEN, as sign-off's SIGNOFF OPEN, when every failing item is listed;
-  an unlisted item, a row with nothing failing under it or an unread log
-  fails the target. The checks and their limits are unchanged.
-- The ECO finds every pin's access points before it holds the clock
-  nets, and its route runs in a session of its own that reads them
-  (`detailed_route -no_pin_access`, `eco/xce_eco_route.tcl`): with the
-  clock nets held as fixed wiring, the router's own access search counts
-  their shapes as obstructions and finds fewer access points (2,270
-  against 2,332 on the flow's example design); a base wire that ends on
-  a lost point, on a pin with no other point in the router's window, is
-  the stop's likely cause, inferred from the router's source and not yet
-  seen on the project's base.
-- A route that still stops on DRT-1231 clears that pin's net and routes
-  again (`eco/access_retry.tcl`). The old retry never ran: the error
-  that the command raises holds only its code.
-- Tested on the flow's example design, by `make access-retry-test` and
-  `make listed-misses-test`, and on run 51's databases: the ECO step with
-  its access search on the whole block (5.9 minutes, 2.9 GB) and the
-  route session's first 13 minutes on the global-route database (no
-  access search of its own; 7,293 violations at 30% of the first pass
-  against 7,161 with its own). No routed base existed in that sitting,
-  so the ECO revision is still not built on the current flow, and
-  neither the new route session nor the retry has met a routed base.
+- The trunk split no longer splits a trunk whose buffer a port feeds
+  (run 50's two slews are on the `clk` port's own net, driven by the
+  constraints' driving cell), and takes back the splits of a pass on a
+  net that then reads over 150 ps at SS (`CLOCK_TRUNK_SLEW`).
+- Late port leaves are judged at SS as well as at FF; where every load of
+  a late leaf's trunk buffer is late, that buffer is taken out
+  (`flow/port_late.tcl`).
+- The SRAM clock taps are aimed at 96 ps at SS (was 88) and 52 at FF,
+  since extraction reads 7 to 12 ps less advance than the tree's
+  estimate; at global route, macros outside their window move to other
+  taps, pass by pass, with any pass taken back that moves the port
+  registers (`flow/sram_advance.tcl`).
 
-The I/O ECO keeps the base's clock tree with its wires: the router runs
-in its incremental mode on the nets that the ECO changed, with every
-clock net held as fixed wiring (`eco/clock_hold.tcl`), and the change
-check compares every clock wire with the base's. `make check-eco` also
-runs the SRAM clock-advance and port-clock checks on the ECO's own
-database. This ECO has not yet run on the project's routed base: it was
-tried on the flow's example design (records 22 and 25) and, up to its
-route's first 13 minutes, on run 51's global-route database (record 25). The `xce_eco` column
-below is therefore run 31's ECO build, of the RTL before the mend (commit
-`8aa58dc`) on an earlier flow that routed every net again.
+Run 53 laid the frozen RTL out with commit `0fa1190`'s flow, which has
+the first two changes and the new aim but not the retapping at global
+route, from run 51's placement. On its tree's placement estimate the
+worst clock input slew at SS is 177.5 ps, on the `apb_pclk` port's net
+(the trunk copies on `clk`'s port net read 487 and 472 ps on run 51's).
+On the global-routing estimate of the clock step, the port registers lie
+within -45.5 to +34.2 ps of the mean at SS and -26.9 to +19.9 at FF (the
+bound is 58.8 at SS); 17 of the 18
+macros lead by 83.3 to 108.5 ps at SS and 53.6 to 66.8 at FF, and
+line-buffer slice 6 by 84.5 and 38.1, which the retapping at HEAD moves
+to 107.6 and 65.9 on the same estimate. These are estimates, before
+detailed routing. Run 53's detailed route was stopped in its second
+pass, as it could not end within the sitting on this machine (first
+pass 93 minutes, 27,975 violations). Run 54 ran the global route of the
+flow at HEAD on run 53's tree (setup -3.60 ps, hold -12.77 ps on an AXI
+read-data input at FF, no overflow); it is not routed.
+
+The ECO revision has not been built on a routed base of the current RTL
+and flow. The ECO finds every pin's access points before it holds the
+clock nets, routes in a session of its own on those points
+(`eco/xce_eco_route.tcl`), and clears and routes again the net of a pin
+that still stops the router (`eco/access_retry.tcl`); these steps have
+run on the flow's example design and on run 51's global-route database
+only (record 25), not on a routed base. While the router runs, every
+clock net is held as fixed wiring (`eco/clock_hold.tcl`), and `make
+check-eco` compares every clock wire with the base's and runs the SRAM
+clock-advance and port-clock checks on the ECO's own database; no ECO
+database has yet been through these. The `xce_eco` column below is run
+31's ECO build, of the RTL before the mend (commit `8aa58dc`) on an
+earlier flow that routed every net again.
 
 Figures come from run 50 (commit `34c574a`, record 24; `make signoff`,
-signoff 1.6d) for `xce` and the bench, from run 51 (commit `7182837`'s
-flow, record 25) for the tests of the ECO's new steps, and from run 31 (commit `5a38792`'s flow, record
-18) for `xce_eco`, each marked.
-Paths and power that touch the SRAMs rest on their typical-only views
-and are estimates.
+signoff 1.6d) for `xce` and the bench, from runs 51, 53 and 54 (records
+25 and 26) for the estimates named, and from run 31 (commit `5a38792`'s
+flow, record 18) for `xce_eco`, each marked. Paths and power that touch
+the SRAMs rest on their typical-only views and are estimates.
 
 Closed: the RTL (walk step with data reads in flight), testbench,
-constraints and flow to GDS; the base's route to no violation, DRC, LVS,
+constraints and flow to GDS; run 50's route to no violation, DRC, LVS,
 setup in every mode and corner, power, IR drop, port budgets,
-utilization and Vt mix (run 50). Open: base hold at FF, clock-pin slew
-at TT, port-register skew at SS, two clock-trunk input slews at SS and
-five SRAM clock advances at FF (run 50); the ECO revision from the frozen
-RTL, with its clock wires held, its own checks and its sign-off; a clean
-`make signoff`. Listed own misses: SRAM clock advance and port clock
-(`own:` rows of `signoff/pending`).
+utilization and Vt mix. Open: the base's hold at FF and clock-pin slew at
+TT (run 50, not addressed at HEAD); the port-register skew, the two
+clock-trunk input slews and the SRAM clock advance, mended in the flow
+at HEAD but not yet laid out to a routed and signed-off base; the ECO
+revision from the frozen RTL, with its clock wires held, its own checks
+and its sign-off; a clean `make signoff`.
 
 ## Targets
 
@@ -157,13 +162,16 @@ of its inputs changes. Stage times of run 50, 12 threads, alone on the machine (
 synthesis to placement 6 minutes, clock tree 14, global route 35,
 detailed route 210 (39.8 GB peak), threshold swaps 8; `make route` 273
 minutes in all. Its sign-off run (`-j 10`, beside the own checks) took
-50 minutes, the routing check the last 8 of them. On the machine of runs 48 and 49 the same global-route
-database's first detailed pass took 98 minutes against 35 here (record
-23), so route times depend on the machine. Run 51 (record 25) took 3.0,
-10.6, 29.3 and 55.5 minutes for synthesis, global placement, clock tree
-and global route on a slower machine, with the same figures as run 50.
-Stages that need over 30 GB (detailed route, the ECO's
-route) must not run side by side on 48 GB.
+50 minutes, the routing check the last 8 of them. Route times depend on
+the machine and on what else runs: on the machine of runs 48 and 49 the
+same global-route database's first detailed pass took 98 minutes
+against 35 (record 23), and run 52's first pass had reached 90% after 86
+minutes with 3 to 5 threads of other work beside it (record 26). Run 51
+(record 25) took 3.0, 10.6, 29.3 and 55.5 minutes for synthesis, global
+placement, clock tree and global route on a slower machine; run 53 took
+34.8 for the tree and 71.9 for global route at 3 threads. Stages that
+need over 30 GB (detailed route, the ECO's route) must not run side by
+side on 48 GB.
 
 ## Layout
 
